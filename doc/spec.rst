@@ -1,0 +1,450 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst    Datasheet of the batch deduplication sort engine
+.. ----------------------------------------------------------------------------
+
+==============================================
+dedup_engine: Batch Deduplication Sort Engine
+==============================================
+
+1. Overview
+===========
+
+The engine finds pages with equal content in a CXL memory expander once per
+scan epoch and asks the memory controller to merge them. The page scanner
+streams one 64-bit record per cycle, holding a 40-bit fingerprint in bits
+63:24 and a 24-bit page index in bits 23:0. The engine sorts the records of an
+epoch in DRAM, groups equal fingerprints into candidate pairs, reads both
+pages of every pair and compares them, and sends a merge command only when the
+two pages are equal and neither was written during the epoch.
+
+The block is one flat level, ``dedup_engine``, in the ASAP7 kit. It runs at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and holds eight single-port
+SRAM macros. Configuration and status use an AXI4-Lite subordinate port at
+half the core clock. Ports and registers are specified in the interface
+description, *dedup_engine: Ports and Registers*.
+
+The following table gives the main figures.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Core clock ``clk``              1.0 GHz (1,000 ps), functional mode ``func``
+Control clock ``clk_ctl``       500 MHz, ``clk`` divided by 2 inside the block
+Scan shift                      100 MHz, mode ``shift``, 16 chains
+Records per epoch               0 to 16,777,216 (2^24)
+Record                          64 bits, ordered as an unsigned number
+Merge ways ``MERGE_WAYS``       16
+Sorted run after formation      32 records
+Sustained merge rate            at least 0.9 records per cycle in every pass
+Write notification bound        6 cycles from acceptance to blocking
+Memories                        seven 256x128 and one 64x256 SRAM
+==============================  ==============================================
+
+2. Function
+===========
+
+2.1 Record order
+----------------
+
+Records are compared as 64-bit unsigned numbers, fingerprint first and page
+index second. Every run therefore has one defined order, and records with equal
+fingerprints from different runs interleave by page index. Page indices are
+unique within an epoch, so no two records of an epoch are equal.
+
+2.2 Epoch phases
+----------------
+
+An epoch is started by writing START and runs through the phases below. The
+phase number is visible in the STATUS register.
+
+=====  ===============  ==================  ======================  =================================================
+Phase  Name             Source              Sink                    Ends when
+=====  ===============  ==================  ======================  =================================================
+0      idle             none                none                    START is written
+1      clear            none                dirty filter arrays     256 cycles have cleared both arrays
+2      formation        ``rec_`` stream     run buffer A            the last record is written and its B response is in
+3      merge pass       run buffer A or B   the other run buffer    every group is merged and the last B response is in
+4      last pass        run buffer A or B   candidate list          every run is read and the last B response is in
+5      verify           candidate list      ``mc_`` port            the last candidate pair is settled
+6      done             none                none                    START is written
+=====  ===============  ==================  ======================  =================================================
+
+Run formation accepts records until a record with ``rec_last`` is accepted or
+END_SCAN is written, whichever comes first. An epoch with no records goes from
+formation straight to done. Because AXI4 does not order a read after a write,
+no phase reads DRAM that it or the previous phase wrote before the matching B
+response has returned. Every phase therefore ends only when the number of B
+responses equals the number of write bursts issued.
+
+A START written while the engine is busy (phases 1 to 5) is ignored. END_SCAN
+outside formation is ignored. A write with both bits set takes START only.
+
+2.3 Run formation
+-----------------
+
+The insertion sorter holds 32 entries of 65 bits, a run tag and a record. Each
+cycle it can insert one record and emit one. Entries of the run that is
+draining carry one tag value and sort ahead of the run that is filling, so a
+new run fills while the old one drains and the stream keeps its rate of one
+record per cycle. A run closes after 32 records, or earlier on the last record
+of the epoch. The run writer packs eight records into each 512-bit beat and
+writes the runs one after another from the base of run buffer A.
+
+2.4 Merge passes
+----------------
+
+Let N be the number of records of the epoch and R the number of runs at the
+start of a pass. Run formation gives R = ceil(N / 32) runs of L = 32 records.
+A pass merges each group of ``MERGE_WAYS`` consecutive runs into one run, so a
+pass leaves ceil(R / 16) runs of 16L records. The last pass is the pass that
+starts with at most 16 runs. It writes candidate pairs instead of a run. The
+number of passes, the last pass included, is therefore 0 for N = 0, 1 for
+N up to 512, 2 up to 8,192, and one more for each further factor of 16.
+
+Run r of a pass lies at ``src_base + 8 * r * L`` bytes. All runs but the last
+run of a pass are full, so the output of a pass is written as one contiguous
+stream from the base of the other run buffer. Way w of group g reads run
+``16 * g + w``. A way with no run in a short last group presents an
+end-of-run item at once.
+
+The merge tree has 15 merge nodes in four levels. Every node compares the two
+items at the heads of its children, moves the smaller into its own two-entry
+output buffer and pops that child in the same cycle. Each head is a register,
+and a node moves an item only while its registered occupancy is below two, so
+no ready signal crosses more than one level in a cycle.
+
+2.5 End-of-run rule
+-------------------
+
+Each way ends its run with an end-of-run item, which compares above every
+record. A node passes a record ahead of an end-of-run item. A node moves an
+end-of-run item only when both of its heads hold one, and then pops both and
+writes one. The runs of one group therefore leave the root together, followed
+by a single end-of-run item, and the next group follows without a bubble.
+Without this rule a node that has seen one run end would pass records of the
+next group ahead of the other run's tail.
+
+2.6 Duplicate detection
+-----------------------
+
+On the last pass the duplicate detector reads the root stream. For each set
+of adjacent records with an equal fingerprint, with pages p1 < p2 < ... < pk
+in sorted order, it writes the pairs (p1, p2), (p1, p3) up to (p1, pk) to the
+candidate list. A pair is 64 bits, the first page in bits 63:32 and the other
+page in bits 31:0, each zero-extended from 24 bits. Pair k lies at
+``cand_base + 8 * k``.
+
+2.7 Verify
+----------
+
+The verify unit reads the candidate list one beat (eight pairs) at a time.
+For each pair it reads half of the first page (32 beats, 2 KiB) into the
+verify line buffer, then the same half of the other page, and compares each
+64-byte beat with the two buffer words that hold it. Half 1 is read only when
+half 0 matched and no error response came back. Every beat of an issued
+burst is received. The pair is then settled as follows.
+
+* A read error, when any beat read for the pair had RRESP other than OKAY.
+  The pair is counted in READ_ERRORS and no command leaves, because data
+  returned with an error proves nothing.
+* A mismatch, when any compared beat differed. It is counted in MISMATCHES.
+* Otherwise the pair goes to the dirty filter lookup, and then either to the
+  command port or, when a page is dirty, to DIRTY_SKIPS.
+
+2.8 Dirty page rule
+-------------------
+
+A write notification carries a 32-bit page index. The dirty filter holds two
+bit arrays of 32,768 bits, one per hash, in ``u_dirty0`` and ``u_dirty1``.
+The hashes of a page p are
+
+.. code-block:: text
+
+   h0(p) = p[14:0] ^ p[29:15] ^ {13'b0, p[31:30]}
+   h1(p) = {p[6:0], p[14:7]} ^ p[31:17] ^ {p[16:15], 13'b0}
+
+Hash k selects word ``hk[14:7]`` and bit ``hk[6:0]`` of array k. Each
+notification sets both bits. A page is dirty when both of its bits are set,
+so the filter can call a clean page dirty but never the reverse. Both arrays
+are cleared in the clear phase at the start of every epoch. Notifications are
+accepted in every phase but clear, so none is lost during the sweep and none
+from an earlier epoch survives it.
+
+A pair is dropped as dirty when either page is dirty in the arrays, equals a
+notification that was accepted but not yet written into the arrays when the
+lookup read them, or equals a notification accepted after that lookup read and
+before the command transfers. A notification accepted at edge t withdraws a
+command for its page from ``mc_`` by edge t + 3 at the latest. This meets the
+requirement that no command for the page transfers more than 6 cycles after
+acceptance, with 3 cycles to spare, and holds however long ``mc_ready`` stays
+low. A command that is withdrawn is counted in DIRTY_SKIPS.
+
+2.9 Merge commands
+------------------
+
+A merge command is 64 bits: the page to keep in bits 63:32 and the page to
+merge into it in bits 31:0. Commands leave in candidate order. ``mc_valid``
+can fall before ``mc_ready`` when a notification withdraws the command, so the
+receiver acts only on data sampled at an edge where both are high.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+Each unit is one module. The cell counts are those of the first synthesis.
+
+========================  ====================================================
+Unit                      Function
+========================  ====================================================
+``record_ingress``        registered skid buffer on the ``rec_`` port
+``notify_ingress``        registered skid buffer on the ``wrn_`` port
+``insertion_sorter``      32 sorted entries, one insert and one emit per cycle
+``run_writer``            beat packing, AW and W issue, write staging, B count
+``leaf_fetch``            AR bursts per way, R beats into the leaf banks
+``leaf_reader``           per way a head queue of three 128-bit words
+``merge_node``            compare, pop and two-entry output buffer
+``merge_tree``            15 nodes in a binary tree
+``duplicate_detector``    candidate pairs from equal fingerprints
+``verify_unit``           page reads and 64-byte compares
+``dirty_filter``          two hashes, read-modify-write, in-flight match
+``command_issue``         ``mc_`` output register and final dirty check
+``axi_manager``           registered AR, AW, W, R and B channels, R steering
+``epoch_sequencer``       phases, pass arithmetic, settings copies, counters
+``control_regs``          AXI4-Lite subordinate and register file
+``clock_divider``         control clock phase and gate enable
+``clock_gate``            wrapper of the kit's integrated clock gate
+``reset_sync``            two-stage reset synchronizer
+``sram_256x128``          wrapper of ``fakeram_256x128``
+``sram_64x256``           wrapper of ``fakeram7_64x256``
+========================  ====================================================
+
+3.2 Memories
+------------
+
+All eight macros are single-port SRAMs with one read or write per cycle and
+no write mask. Each wrapper registers the request and the read data, so a read
+issued in cycle c returns data in cycle c + 3, held until the next read
+returns. The macro's clock-to-output of 218 ps (typical view) never meets
+logic in the same cycle.
+
+=================================  ==================  ================  =======================================
+Instance                           Macro               Size (um)         Use
+=================================  ==================  ================  =======================================
+``u_leaf_bank0`` .. ``3``          fakeram_256x128     16.72 x 84.0      way rings, word b of each line in bank b
+``u_stage``                        fakeram_256x128     16.72 x 84.0      W staging under write back-pressure
+``u_dirty0``, ``u_dirty1``         fakeram_256x128     16.72 x 84.0      one filter array per hash
+``u_verify_line``                  fakeram7_64x256     33.25 x 46.8      half of the first page of a pair
+=================================  ==================  ================  =======================================
+
+The Liberty views of these macros are typical-only. Their timing is an
+estimate and carries a 10% derate at every corner. The kit ships no
+simulation model for ``fakeram7_64x256``, so the project has its own.
+
+3.3 Sizes and margins
+---------------------
+
+Leaf rings. The four banks hold 4 x 256 x 2 = 2,048 records, so each of the
+16 ways owns 128 records, 16 lines of 64 bytes. A way that feeds the tree alone
+consumes a line every 8 cycles. With the first beat 80 cycles after AR and
+bursts of 4 beats, it needs 80 + 4 x 4 = 96 records in flight, which leaves
+32 records of margin. At 32 ways a way would own 64 records and drain alone at
+no more than 32 / 84 = 0.38 records per cycle, so the ways stay at 16.
+
+Bank ports. Each bank gives one 128-bit word (two records) per cycle, so four
+banks can feed 8 records per cycle against a demand of one. An R beat takes
+all four banks for a cycle, one cycle per 8 records fetched.
+
+Staging. ``u_stage`` holds 64 beats. At one beat every 8 cycles it absorbs
+512 cycles of W stall before the tree must stop.
+
+Dirty filter. With n notifications in an epoch a clean page reads dirty with
+probability (1 - exp(-n / 32768))^2, 0.09% at n = 1,000 and 2.0% at
+n = 5,000.
+
+Counters are 25 bits wide and hold 2^24. A run buffer needs
+ceil(8N / 256) x 256 bytes, and so does the candidate list at most.
+
+3.4 Throughput
+--------------
+
+The target is 0.9 records per cycle through every merge pass, the last pass
+included, measured from the pass's first AR to its last B response. A pass of
+N records costs N cycles at the root, one cycle per group for the end-of-run
+item, a start-up of about 80 cycles of read latency plus the tree and writer
+pipelines, and the drain of the last B response. A W stall of S cycles costs
+about S / 2 cycles, because the tree pauses only in the cycles that the stage
+needs to drain. With a start-up and drain of about 150 cycles and W stalled in
+5% of cycles, 0.9 is reached from about 1,750 records per pass. The bench's
+sustained workload has 16,384 records, so every pass, the two-run last pass
+included, is long enough. Duplicates cost the passes nothing, because the
+last pass writes candidate pairs and verify is a phase of its own.
+
+4. Clocks
+=========
+
+The control clock is ``clk`` through an integrated clock gate
+(``ICGx1_ASAP7_75t_L``) whose enable toggles every cycle, so its rising edges
+coincide with every other core edge and no clock multiplexer exists. The gate's
+test enable is ``scan_en``, so in ``shift`` every register shifts on ``clk``.
+
+The following table defines the clocks.
+
+===========  =============  ============================================
+Name         Kind           Value
+===========  =============  ============================================
+``clk``      clock port     1.0 ns in ``func``, 10 ns in ``shift``
+``clk_ctl``  generated      divide by 2 of ``clk`` at the gate output
+===========  =============  ============================================
+
+The divider register ``phase`` toggles every core cycle. The gate enable is
+``phase`` or the joint reset, so the control clock rises at the end of every
+core cycle in which ``phase`` is high. The output ``ctl_phase`` is ``phase``,
+high in the core cycle that ends on a control clock edge, so an AXI4-Lite
+manager outside can use it as its clock enable. Transfers between the two
+clocks are synchronous single-cycle core paths without exceptions. A request
+from the control domain is held for one control cycle and taken by the core
+only in the cycle with ``phase`` high, so it is taken exactly once.
+
+5. Resets
+=========
+
+5.1 Synchronizers
+-----------------
+
+Each raw reset enters a two-stage synchronizer clocked by ``clk``, so both
+its assertion and its release take effect on a clock edge. Every register
+uses a synchronous reset, because the kit's scan flop has no reset pin, and
+the clock runs during reset. The control domain takes its reset from one more
+register on ``clk_ctl`` (``ctl_reset_q``), so its logic and its port gating
+change on the same control edge. Each port's ready and valid outputs are gated
+with the synchronized reset of its domain after the port register, so no port
+completes a transfer at an edge where the logic behind it is in reset.
+
+5.2 Effect of each reset
+------------------------
+
+The following table gives the effect of each reset and its minimum length.
+
+================  ============  ==============================================  ===============================================
+Reset             Minimum low   Core domain                                     Control domain
+================  ============  ==============================================  ===============================================
+``rst_n`` alone   4 clk cycles  resets, the epoch is abandoned, phase idle      keeps its registers, answers accesses
+``ctl_rst_n``     8 clk cycles  runs on, the epoch continues on its own copies  resets, registers return to their defaults
+Both              8 clk cycles  resets                                          resets, gate held open
+================  ============  ==============================================  ===============================================
+
+The lengths cover two synchronizer stages, up to two core cycles to the next
+control edge and one control cycle for the control registers to take the
+reset, with margin.
+
+During a core reset ``rec_ready``, ``wrn_ready``, ``mc_valid`` and every
+``m_axi_`` valid and ready are low. The memory controller's side of the AXI4
+link must be reset with the core, as AXI4 requires of a shared ARESETn.
+Status registers then read the core's reset values (phase idle, counters 0),
+and a START written during the core reset is lost.
+
+A control reset alone holds every ``s_axil_`` ready and valid low and returns
+the register file to its defaults. The epoch in flight is not disturbed,
+because the core copied every base address and setting into its own
+registers at START and uses only those copies. The divider, the gate and
+``ctl_phase`` keep toggling, so an outside manager aligned to ``ctl_phase``
+stays aligned through the reset. The manager must be reset with the control
+domain.
+
+A joint reset initializes the divider: ``phase`` is held low and the gate is
+held open, so the control registers see every core edge and reset within a
+few cycles even before any control edge has occurred. ``ctl_phase`` is low
+throughout. The divider starts toggling in the first cycle after either reset
+ends, and its first control edge follows that cycle's end.
+
+6. Floorplan
+============
+
+The outline is a 3:2 rectangle, width to height, at 52% utilization of cells
+and macros over the core. The trial outline is 240 x 160 um. It is fixed at
+RTL freeze from the measured area.
+
+The regions follow the data flow.
+
+==============================  =====================================================================
+Region                          Contents
+==============================  =====================================================================
+South band, 20 um high          ``axi_manager`` and the 512-bit R and W registers by the ``m_axi_`` pins
+South, above the band           leaf banks as two facing pairs (N and FN) with ``leaf_fetch`` and
+                                ``leaf_reader`` between them, ``u_stage`` facing ``run_writer``,
+                                ``u_verify_line`` in the east
+Centre                          ``merge_tree``, root toward ``run_writer``
+West                            ``record_ingress``, ``insertion_sorter``, ``notify_ingress``
+East                            ``verify_unit``, ``duplicate_detector``, ``command_issue``,
+                                ``u_dirty0`` and ``u_dirty1`` facing each other
+North                           ``control_regs``, ``epoch_sequencer``, clock entry at the north-west
+==============================  =====================================================================
+
+Macros keep orientation N or FN, so their M4 pins stay on vertical edges, and
+no pin face abuts another macro. Notifications (33 wires) cross the die to the
+filter, so lookups never do. Pins are placed by script from queries, by the
+edge and order of the interface description.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the
+logic and across the SRAMs' M4 supply pins, and an M8 and M9 mesh that carries
+power alone. The block's supply pins are its M9 straps. Static drop is at most
+3% per rail, with 4 mW per 256x128 macro and 2 mW for the 64x256 macro.
+
+7. Clock tree
+=============
+
+The clock enters at the north-west corner. A trunk of placed buffers on M7 and
+M6 with a double-width rule runs to the centre of the sinks in the south
+centre, and the tree is built from there. SRAM clock pins join the register
+tree after it is built. Insertion delay is at most 350 ps on ``clk`` and
+420 ps on ``clk_ctl``, and skew at most 80 ps, at the slow corner.
+
+8. Timing budget
+================
+
+At SS the 1,000 ps cycle loses 30 ps of uncertainty, about 40 ps of 5% OCV on
+a long path, and 107 ps of scan flop clock-to-output and setup, which leaves
+about 820 ps for logic and wire. The merge node's path is a 65-bit compare,
+the select fanout to 130 loads and a 2:1 select. The sorter's path is a 65-bit
+compare against the broadcast record and a 3:1 select. SRAM read data is
+registered before any logic. Cells are LVT, with SLVT at most 25% of cells.
+
+Port budgets are input and output delays against the mean clock arrival at
+the port registers.
+
+==============  ========  =============  ==================
+Prefix          Edge      Clock          In / out delay
+==============  ========  =============  ==================
+``m_axi_``      south     ``clk``        400 / 400 ps
+``rec_``        west      ``clk``        550 / 550 ps
+``wrn_``        west      ``clk``        500 / 500 ps
+``mc_``         east      ``clk``        450 / 450 ps
+``s_axil_``     north     ``clk_ctl``    900 / 900 ps
+``scan_``       north     ``clk``        2.0 / 2.0 ns in ``shift``
+others          north     ``clk``        500 / 500 ps
+==============  ========  =============  ==================
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+9. Test
+=======
+
+Every functional register except the reset synchronizers is scanned, in 16
+chains stitched by placement. Chains invert through the kit's scan flop,
+which has only QN. The ``shift`` mode holds ``scan_en`` at 1. The flow's own
+constraints leave ``scan_en`` free, so that placement and repair time both
+modes through the clock gate.
+
+10. Kit update
+==============
+
+After the frozen design signs off, a script reads the installed kit and
+writes, under the build folder, the banned cell list (every ``xp33`` cell in
+all three Vt flavours), cell views without them, and RC values with 15% more
+capacitance per unit length on M2 and M3 and 8% more on M4 and M5. Several
+functions exist only at that drive (``AOI222xp33``, ``OAI222xp33``,
+``A2O1A1Ixp33`` and others), so the ECO replaces each of those by an
+equivalent of allowed cells before legalization and timing repair, and swaps
+the rest to the smallest allowed drive of the same function.

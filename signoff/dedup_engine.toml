@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# dedup_engine.toml    Sign-off configuration of the dedup engine
+# ----------------------------------------------------------------------------
+
+include = "signoff/dedup_engine.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/dedup_engine.v"
+odb   = "build/final/dedup_engine.odb"
+gds   = "build/final/dedup_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "each raw reset enters its own two-stage synchronizer on clk"
