@@ -1,0 +1,63 @@
+// ----------------------------------------------------------------------------
+// sram_64x256.sv    Registered wrapper of the 64x256 SRAM macro
+// ----------------------------------------------------------------------------
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic         ce_q;
+  logic         we_q;
+  logic [5:0]   addr_q;
+  logic [255:0] wdata_q;
+  logic         read_q;
+  logic [255:0] macro_rdata;
+
+  // Input registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+    end else begin
+      ce_q <= ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    we_q    <= we;
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  // Macro
+  fakeram7_64x256 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr_q),
+    .we_in   (we_q),
+    .wd_in   (wdata_q),
+    .clk     (clk),
+    .ce_in   (ce_q)
+  );
+
+  // Read data register
+  // rd_out is valid only in the cycle after a read, so it is captured then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= ce_q & ~we_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule

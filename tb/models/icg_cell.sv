@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// icg_cell.sv    Behavioural model of ICGx1_ASAP7_75t_L
+// ----------------------------------------------------------------------------
+
+// verilator lint_off DECLFILENAME
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // Transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
