@@ -110,3 +110,8 @@ named by their ``+test`` argument.
      - high
      - Any verify beat with RRESP other than OKAY settles the pair as a read error, counted in READ_ERRORS.
      - ``errors`` (error beats on either page in each half)
+   * - DR-19
+     - Found by the bench at 8 ways with every channel stalled: verify ended when the verify unit and the command register were idle while the last matching pair was still inside the filter lookup, so the epoch read done one command early.
+     - medium
+     - The verify phase also waits for the filter's lookup to be empty.
+     - ``groups`` and ``backpressure`` (stalled ``mc_ready``)

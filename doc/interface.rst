@@ -117,7 +117,7 @@ Port               Dir    Bits   Function
 =================  =====  =====  ==========================================================
 
 Responses with different IDs may return in any order, and responses of one
-ID return in order, as AXI4 requires. Up to 16 read IDs are in use at once in
+ID return in order, as AXI4 requires. Up to 8 read IDs are in use at once in
 a merge pass. The engine issues no read of an address before the B response of
 every earlier write to it. The final write burst of a stream is padded to 4
 beats with WSTRB 0, so every buffer must be sized to a multiple of 256 bytes.

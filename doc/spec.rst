@@ -33,7 +33,7 @@ Control clock ``clk_ctl``       500 MHz, ``clk`` divided by 2 inside the block
 Scan shift                      100 MHz, mode ``shift``, 16 chains
 Records per epoch               0 to 16,777,216 (2^24)
 Record                          64 bits, ordered as an unsigned number
-Merge ways ``MERGE_WAYS``       16
+Merge ways ``MERGE_WAYS``       8
 Sorted run after formation      32 records
 Sustained merge rate            at least 0.9 records per cycle in every pass
 Write notification bound        6 cycles from acceptance to blocking
@@ -96,18 +96,18 @@ writes the runs one after another from the base of run buffer A.
 Let N be the number of records of the epoch and R the number of runs at the
 start of a pass. Run formation gives R = ceil(N / 32) runs of L = 32 records.
 A pass merges each group of ``MERGE_WAYS`` consecutive runs into one run, so a
-pass leaves ceil(R / 16) runs of 16L records. The last pass is the pass that
-starts with at most 16 runs. It writes candidate pairs instead of a run. The
+pass leaves ceil(R / 8) runs of 8L records. The last pass is the pass that
+starts with at most 8 runs. It writes candidate pairs instead of a run. The
 number of passes, the last pass included, is therefore 0 for N = 0, 1 for
-N up to 512, 2 up to 8,192, and one more for each further factor of 16.
+N up to 256, 2 up to 2,048, and one more for each further factor of 8.
 
 Run r of a pass lies at ``src_base + 8 * r * L`` bytes. All runs but the last
 run of a pass are full, so the output of a pass is written as one contiguous
 stream from the base of the other run buffer. Way w of group g reads run
-``16 * g + w``. A way with no run in a short last group presents an
+``8 * g + w``. A way with no run in a short last group presents an
 end-of-run item at once.
 
-The merge tree has 15 merge nodes in four levels. Every node compares the two
+The merge tree has 7 merge nodes in three levels. Every node compares the two
 items at the heads of its children, moves the smaller into its own two-entry
 output buffer and pops that child in the same cycle. Each head is a register,
 and a node moves an item only while its registered occupancy is below two, so
@@ -142,7 +142,9 @@ For each pair it reads half of the first page (32 beats, 2 KiB) into the
 verify line buffer, then the same half of the other page, and compares each
 64-byte beat with the two buffer words that hold it. Half 1 is read only when
 half 0 matched and no error response came back. Every beat of an issued
-burst is received. The pair is then settled as follows.
+burst is received. The reads of the first and the other page of one half are
+issued back to back under one ID, so the other page's half is read even when
+the first page's half returned an error. The pair is then settled as follows.
 
 * A read error, when any beat read for the pair had RRESP other than OKAY.
   The pair is counted in READ_ERRORS and no command leaves, because data
@@ -205,7 +207,7 @@ Unit                      Function
 ``leaf_fetch``            AR bursts per way, R beats into the leaf banks
 ``leaf_reader``           per way a head queue of three 128-bit words
 ``merge_node``            compare, pop and two-entry output buffer
-``merge_tree``            15 nodes in a binary tree
+``merge_tree``            7 nodes in a binary tree
 ``duplicate_detector``    candidate pairs from equal fingerprints
 ``verify_unit``           page reads and 64-byte compares
 ``dirty_filter``          two hashes, read-modify-write, in-flight match
@@ -246,11 +248,11 @@ simulation model for ``fakeram7_64x256``, so the project has its own.
 ---------------------
 
 Leaf rings. The four banks hold 4 x 256 x 2 = 2,048 records, so each of the
-16 ways owns 128 records, 16 lines of 64 bytes. A way that feeds the tree alone
+8 ways owns 256 records, 32 lines of 64 bytes. A way that feeds the tree alone
 consumes a line every 8 cycles. With the first beat 80 cycles after AR and
 bursts of 4 beats, it needs 80 + 4 x 4 = 96 records in flight, which leaves
-32 records of margin. At 32 ways a way would own 64 records and drain alone at
-no more than 32 / 84 = 0.38 records per cycle, so the ways stay at 16.
+160 records of margin (32 at 16 ways). At 32 ways a way would own 64 records
+and drain alone at no more than 32 / 84 = 0.38 records per cycle.
 
 Bank ports. Each bank gives one 128-bit word (two records) per cycle, so four
 banks can feed 8 records per cycle against a demand of one. An R beat takes
@@ -262,6 +264,15 @@ Staging. ``u_stage`` holds 64 beats. At one beat every 8 cycles it absorbs
 Dirty filter. With n notifications in an epoch a clean page reads dirty with
 probability (1 - exp(-n / 32768))^2, 0.09% at n = 1,000 and 2.0% at
 n = 5,000.
+
+Size. The plan estimated 40,000 cells at 16 ways before buffering. The
+first synthesis gave 139,267 cells (23,315 flip-flops) at 16 ways and 100,248
+cells (17,623 flip-flops) at 8 ways, both before scan and repair. The leaf
+head queues, the sorter's 32 entries and the registered SRAM and AXI ports
+hold most of the flip-flops, and each flip-flop brings about four gates of
+select and compare logic. ``MERGE_WAYS`` is set to 8, the count nearer to the
+planned 50,000 cells, and the planned size is corrected to 100,000 cells.
+No function was added or removed to reach either figure.
 
 Counters are 25 bits wide and hold 2^24. A run buffer needs
 ceil(8N / 256) x 256 bytes, and so does the candidate list at most.
@@ -277,8 +288,8 @@ pipelines, and the drain of the last B response. A W stall of S cycles costs
 about S / 2 cycles, because the tree pauses only in the cycles that the stage
 needs to drain. With a start-up and drain of about 150 cycles and W stalled in
 5% of cycles, 0.9 is reached from about 1,750 records per pass. The bench's
-sustained workload has 16,384 records, so every pass, the two-run last pass
-included, is long enough. Duplicates cost the passes nothing, because the
+sustained workload has 32,768 records in four passes of 1,024, 128, 16 and
+2 runs, so every pass, the two-run last pass included, is long enough. Duplicates cost the passes nothing, because the
 last pass writes candidate pairs and verify is a phase of its own.
 
 4. Clocks
@@ -342,8 +353,9 @@ reset, with margin.
 During a core reset ``rec_ready``, ``wrn_ready``, ``mc_valid`` and every
 ``m_axi_`` valid and ready are low. The memory controller's side of the AXI4
 link must be reset with the core, as AXI4 requires of a shared ARESETn.
-Status registers then read the core's reset values (phase idle, counters 0),
-and a START written during the core reset is lost.
+Status registers then read the core's reset values (phase idle, counters 0).
+A START request that is still held when the core reset ends is taken, and one
+that ended during the reset is lost.
 
 A control reset alone holds every ``s_axil_`` ready and valid low and returns
 the register file to its defaults. The epoch in flight is not disturbed,

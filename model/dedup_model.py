@@ -14,7 +14,7 @@ from pathlib import Path
 # Numbers
 # ----------------------------------------------------------------------------
 
-MERGE_WAYS    = 16
+MERGE_WAYS    = 8
 RUN_RECORDS   = 32
 RECORD_BYTES  = 8
 BEAT_RECORDS  = 8

@@ -144,8 +144,8 @@ def copy_kinds(true, own=0, differ0=0, differ1=0):
 
 
 def workload1():
-    builder = EpochBuilder(0x5EED0001, 16384)
-    builder.add_copies(copy_kinds(true=164, own=10, differ0=8, differ1=8))
+    builder = EpochBuilder(0x5EED0001, 32768)
+    builder.add_copies(copy_kinds(true=328, own=20, differ0=16, differ1=16))
     builder.notify_hits(12)
     builder.notify_misses(200)
     builder.notify_outside(40)

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dedup_engine #(
-  parameter int MERGE_WAYS = 16
+  parameter int MERGE_WAYS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -219,6 +219,7 @@ module dedup_engine #(
   logic         filter_clear_start;
   logic         filter_clear_busy;
   logic         issue_idle;
+  logic         filter_idle;
   logic [24:0]  issue_command_count;
   logic [24:0]  issue_dirty_count;
   logic         tree_out_valid;
@@ -279,6 +280,7 @@ module dedup_engine #(
     .filter_clear_start      (filter_clear_start),
     .filter_clear_busy       (filter_clear_busy),
     .issue_idle              (issue_idle),
+    .filter_idle             (filter_idle),
     .issue_command_count     (issue_command_count),
     .issue_dirty_count       (issue_dirty_count),
     .status_phase            (status_phase),
@@ -728,6 +730,7 @@ module dedup_engine #(
     .res_first   (result_first),
     .res_other   (result_other),
     .res_dirty   (result_dirty),
+    .lookup_idle (filter_idle),
     .d0_ce       (dirty0_ce),
     .d0_we       (dirty0_we),
     .d0_addr     (dirty0_addr),

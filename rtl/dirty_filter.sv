@@ -29,6 +29,7 @@ module dirty_filter (
   output logic [31:0]  res_first,
   output logic [31:0]  res_other,
   output logic         res_dirty,
+  output logic         lookup_idle,
 
   // Bit arrays
   output logic         d0_ce,
@@ -216,6 +217,7 @@ module dirty_filter (
   assign res_first = look_first;
   assign res_other = look_other;
   assign res_dirty = look_dirty;
+  assign lookup_idle = ~look_valid;
 
   // --------------------------------------------------------------------------
   // Pending notifications

@@ -73,6 +73,7 @@ module epoch_sequencer #(
   output logic          filter_clear_start,
   input  logic          filter_clear_busy,
   input  logic          issue_idle,
+  input  logic          filter_idle,
   input  logic [24:0]   issue_command_count,
   input  logic [24:0]   issue_dirty_count,
 
@@ -444,7 +445,7 @@ module epoch_sequencer #(
         end
 
         STATE_VERIFY: begin
-          if (settled && verify_done && issue_idle) begin
+          if (settled && verify_done && filter_idle && issue_idle) begin
             state_q <= STATE_VERIFY_END;
           end
         end

@@ -139,7 +139,7 @@ module leaf_fetch #(
   logic [MERGE_WAYS-1:0] eligible_upper;
   logic                  choose_valid;
   logic [WAY_BITS-1:0]   choose_way;
-  logic                  issue;
+  logic                  request;
 
   always_comb begin
     for (int way = 0; way < MERGE_WAYS; way++) begin
@@ -169,7 +169,7 @@ module leaf_fetch #(
     if (rst | start) begin
       pick_valid <= 1'b0;
       rotate     <= '0;
-    end else if (~pick_valid | issue) begin
+    end else if (~pick_valid | request) begin
       pick_valid <= choose_valid;
       if (choose_valid) begin
         pick_way <= choose_way;
@@ -179,7 +179,7 @@ module leaf_fetch #(
   end
 
   // ==========================================================================
-  // Request issue
+  // Read requests
   // ==========================================================================
   logic                  ar_valid_q;
   logic [22:0]           pick_beat;
@@ -199,12 +199,12 @@ module leaf_fetch #(
   assign short_burst = pick_last & (pick_offset == last_final_offset);
   assign final_burst = pick_last ? short_burst : (pick_offset == full_final_offset);
   assign burst_beats = short_burst ? {1'b0, last_beats_less_one[1:0]} + 3'd1 : 3'd4;
-  assign issue       = pick_valid & (~ar_valid_q | ar_ready);
+  assign request     = pick_valid & (~ar_valid_q | ar_ready);
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
       ar_valid_q <= 1'b0;
-    end else if (issue) begin
+    end else if (request) begin
       ar_valid_q <= 1'b1;
     end else if (ar_ready) begin
       ar_valid_q <= 1'b0;
@@ -212,7 +212,7 @@ module leaf_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (request) begin
       ar_addr <= base_q + {11'd0, pick_beat, 6'd0};
       ar_len  <= {5'd0, burst_beats - 3'd1};
       ar_id   <= 6'(pick_way);
@@ -221,7 +221,7 @@ module leaf_fetch #(
 
   assign ar_valid = ar_valid_q;
 
-  // Way update at issue, or setup while initializing
+  // Way update per request, or setup while initializing
   // The new state is formed once and written to the one way selected, to
   // keep a multiplexer per way out of the state registers.
   logic [22:0]           update_beat;
@@ -250,10 +250,10 @@ module leaf_fetch #(
       update_group = '0;
       update_done  = {{(20-WAY_BITS-1){1'b0}}, init_way} >= runs_q;
       update_last  = {{(20-WAY_BITS-1){1'b0}}, init_way} == last_run;
-    end else if (issue & final_burst) begin
+    end else if (request & final_burst) begin
       update_state = 1'b1;
       update_beat  = pick_beat + run_skip;
-    end else if (issue) begin
+    end else if (request) begin
       update_beat_only = 1'b1;
     end
   end
@@ -284,7 +284,7 @@ module leaf_fetch #(
   end
 
   // ==========================================================================
-  // Ring credits, reserved at issue and returned per consumed line
+  // Ring credits, reserved per request and returned per consumed line
   // ==========================================================================
   logic [8:0] in_flight;
   logic       r_accept;
@@ -297,7 +297,7 @@ module leaf_fetch #(
         way_credit[way] <= (LINE_BITS+1)'(LINES);
       end else begin
         way_credit[way] <= way_credit[way]
-                         - ((issue & (pick_way == WAY_BITS'(way))) ? (LINE_BITS+1)'(burst_beats) : '0)
+                         - ((request & (pick_way == WAY_BITS'(way))) ? (LINE_BITS+1)'(burst_beats) : '0)
                          + (LINE_BITS+1)'(line_free_valid & (line_free_way == WAY_BITS'(way)));
       end
     end
@@ -307,7 +307,7 @@ module leaf_fetch #(
     if (rst | start) begin
       in_flight <= 9'd0;
     end else begin
-      in_flight <= in_flight + (issue ? {6'd0, burst_beats} : 9'd0) - {8'd0, r_accept};
+      in_flight <= in_flight + (request ? {6'd0, burst_beats} : 9'd0) - {8'd0, r_accept};
     end
   end
 

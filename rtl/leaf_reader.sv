@@ -71,15 +71,27 @@ module leaf_reader #(
   logic [MERGE_WAYS-1:0] free_pending;
   logic [MERGE_WAYS-1:0] free_pick;
 
+  // Log-depth prefix OR, bit i set when any request at or below i is set
+  function automatic logic [MERGE_WAYS-1:0] prefix_or(input logic [MERGE_WAYS-1:0] requests);
+    logic [MERGE_WAYS-1:0] spread;
+    spread = requests;
+    for (int span = 1; span < MERGE_WAYS; span = span * 2)
+      spread = spread | (spread << span);
+    return spread;
+  endfunction
+
+  function automatic logic [MERGE_WAYS-1:0] pick_lowest(input logic [MERGE_WAYS-1:0] requests);
+    return requests & ~(prefix_or(requests) << 1);
+  endfunction
+
+  // Round robin over a mask of the ways after the last winner
   function automatic logic [MERGE_WAYS-1:0] pick_round_robin(
     input logic [MERGE_WAYS-1:0] requests,
-    input logic [WAY_BITS-1:0]   pointer
+    input logic [MERGE_WAYS-1:0] after_last
   );
     logic [MERGE_WAYS-1:0] upper;
-    upper = requests & ~((MERGE_WAYS'(1) << pointer) - MERGE_WAYS'(1));
-    if (upper != '0)
-      return upper & (~upper + MERGE_WAYS'(1));
-    return requests & (~requests + MERGE_WAYS'(1));
+    upper = requests & after_last;
+    return (upper != '0) ? pick_lowest(upper) : pick_lowest(requests);
   endfunction
 
   function automatic logic [WAY_BITS-1:0] encode_way(input logic [MERGE_WAYS-1:0] one_hot);
@@ -98,7 +110,7 @@ module leaf_reader #(
     logic [MERGE_WAYS-1:0] bank_request;
     logic [MERGE_WAYS-1:0] grant;
     logic [WAY_BITS-1:0]   grant_way;
-    logic [WAY_BITS-1:0]   round_robin_next;
+    logic [MERGE_WAYS-1:0] round_robin_mask;
     logic [LINE_BITS-1:0]  grant_line;
 
     // A leaf write owns every bank for its cycle, so no way is granted then.
@@ -107,7 +119,7 @@ module leaf_reader #(
       assign way_grant[way][bank]  = grant[way];
     end
 
-    assign grant     = pick_round_robin(bank_request, round_robin_next);
+    assign grant     = pick_round_robin(bank_request, round_robin_mask);
     assign grant_way = encode_way(grant);
 
     always_comb begin
@@ -125,9 +137,9 @@ module leaf_reader #(
     // Round robin pointer
     always_ff @(posedge clk) begin
       if (rst | start)
-        round_robin_next <= '0;
+        round_robin_mask <= '0;
       else if (grant != '0)
-        round_robin_next <= grant_way + WAY_BITS'(1);
+        round_robin_mask <= prefix_or(grant) << 1;
     end
   end
 
@@ -375,20 +387,20 @@ module leaf_reader #(
   // ==========================================================================
   // Line release reports
   // ==========================================================================
-  logic [WAY_BITS-1:0] free_pointer;
+  logic [MERGE_WAYS-1:0] free_mask;
 
-  assign free_pick = pick_round_robin(free_pending, free_pointer);
+  assign free_pick = pick_round_robin(free_pending, free_mask);
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      free_pointer    <= '0;
+      free_mask       <= '0;
       line_free_valid <= 1'b0;
       line_free_way   <= '0;
     end else begin
       line_free_valid <= free_pending != '0;
       line_free_way   <= encode_way(free_pick);
       if (free_pending != '0)
-        free_pointer <= encode_way(free_pick) + WAY_BITS'(1);
+        free_mask <= prefix_or(free_pick) << 1;
     end
   end
 

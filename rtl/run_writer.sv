@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// run_writer.sv    Record packing, write staging and AXI write issue
+// run_writer.sv    Record packing, write staging and AXI writes
 // ----------------------------------------------------------------------------
 
 module run_writer (

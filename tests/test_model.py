@@ -139,10 +139,15 @@ def test_pass_count(count, passes_16, passes_8):
 
 
 def test_pass_layout_1000():
-    epoch = model.run_epoch(random_records(1000, seed=3))
+    epoch = model.run_epoch(random_records(1000, seed=3), ways=16)
     layout = [(merge_pass.run_length, merge_pass.run_count, merge_pass.last_run_length,
                merge_pass.group_count, merge_pass.last) for merge_pass in epoch.passes]
     assert layout == [(32, 32, 8, 2, False), (512, 2, 488, 1, True)]
+
+    epoch = model.run_epoch(random_records(1000, seed=3), ways=8)
+    layout = [(merge_pass.run_length, merge_pass.run_count, merge_pass.last_run_length,
+               merge_pass.group_count, merge_pass.last) for merge_pass in epoch.passes]
+    assert layout == [(32, 32, 8, 4, False), (256, 4, 232, 1, True)]
 
 # ----------------------------------------------------------------------------
 # Candidate pairs
@@ -320,7 +325,7 @@ def test_verify_priority_in_epoch():
 # ----------------------------------------------------------------------------
 
 CASE_RECORDS = {
-    "workload1":  16384,
+    "workload1":  32768,
     "workload10": 4096,
     "groups":     1000,
     "late":       520,
