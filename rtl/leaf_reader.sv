@@ -115,8 +115,8 @@ module leaf_reader #(
 
     // A leaf write owns every bank for its cycle, so no way is granted then.
     for (genvar way = 0; way < MERGE_WAYS; way++) begin : g_request
-      assign bank_request[way]     = fetch_request[way] & (request_bank[way] == 2'(bank)) & ~wr_valid;
-      assign way_grant[way][bank]  = grant[way];
+      assign bank_request[way]    = fetch_request[way] & (request_bank[way] == 2'(bank)) & ~wr_valid;
+      assign way_grant[way][bank] = grant[way];
     end
 
     assign grant     = pick_round_robin(bank_request, round_robin_mask);
@@ -129,10 +129,10 @@ module leaf_reader #(
     end
 
     // Port drive
-    assign bank_ce[bank]                = wr_valid | (grant != '0);
-    assign bank_we[bank]                = wr_valid;
-    assign bank_addr[8*bank +: 8]       = wr_valid ? wr_addr : {grant_way, grant_line};
-    assign bank_wdata[128*bank +: 128]  = wr_data[128*bank +: 128];
+    assign bank_ce[bank]               = wr_valid | (grant != '0);
+    assign bank_we[bank]               = wr_valid;
+    assign bank_addr[8*bank +: 8]      = wr_valid ? wr_addr : {grant_way, grant_line};
+    assign bank_wdata[128*bank +: 128] = wr_data[128*bank +: 128];
 
     // Round robin pointer
     always_ff @(posedge clk) begin
@@ -156,6 +156,8 @@ module leaf_reader #(
     logic [1:0]           fetch_bank;
     logic [LINE_BITS-1:0] fetch_line;
     logic [LINE_BITS:0]   lines_ready;
+    logic                 lines_available;
+    logic                 group_step;
 
     // Head queue
     logic [127:0]         slot_data    [SLOTS];
@@ -187,6 +189,7 @@ module leaf_reader #(
     logic                 granted;
     logic                 allocate;
     logic                 line_written;
+    logic                 line_taken;
 
     logic [LATENCY-1:0]   read_valid;
     logic [1:0]           read_bank     [LATENCY];
@@ -215,29 +218,33 @@ module leaf_reader #(
 
     // Requests
     assign slot_room    = slot_count != 2'd3;
-    assign setup        = ~run_loaded & groups_left;
+    assign setup        = ~run_loaded & ~group_step & groups_left;
     assign empty_marker = setup & run_empty & slot_room;
     assign word_single  = word_pairs == 24'd0;
     assign word_last    = word_single | ((word_pairs == 24'd1) & ~run_odd);
     assign line_end     = word_last | (fetch_bank == 2'd3);
 
-    assign fetch_request[way]    = run_loaded & slot_room & (lines_ready != '0);
-    assign request_bank[way]     = fetch_bank;
-    assign request_line[way]     = fetch_line;
+    assign fetch_request[way] = run_loaded & slot_room & lines_available;
+    assign request_bank[way]  = fetch_bank;
+    assign request_line[way]  = fetch_line;
 
     assign granted      = way_grant[way] != '0;
     assign allocate     = granted | empty_marker;
     assign line_written = wr_valid & (wr_addr[7:LINE_BITS] == WAY_BITS'(way));
+    assign line_taken   = granted & line_end;
 
+    // Fetch state
     always_ff @(posedge clk) begin
       if (rst | start) begin
-        fetch_group <= '0;
-        run_loaded  <= 1'b0;
-        word_pairs  <= '0;
-        run_odd     <= 1'b0;
-        fetch_bank  <= '0;
-        fetch_line  <= '0;
-        lines_ready <= '0;
+        fetch_group     <= '0;
+        group_step      <= 1'b0;
+        run_loaded      <= 1'b0;
+        word_pairs      <= '0;
+        run_odd         <= 1'b0;
+        fetch_bank      <= '0;
+        fetch_line      <= '0;
+        lines_ready     <= '0;
+        lines_available <= 1'b0;
       end else begin
         if (setup & ~run_empty) begin
           run_loaded <= 1'b1;
@@ -245,7 +252,10 @@ module leaf_reader #(
           run_odd    <= next_length[0];
         end
 
-        if (empty_marker)
+        // The group count steps in the cycle after a run's last request, which
+        // keeps the 20-bit increment off the arbitration path.
+        group_step <= empty_marker | (granted & word_last);
+        if (group_step)
           fetch_group <= fetch_group + 20'd1;
 
         if (granted) begin
@@ -253,19 +263,22 @@ module leaf_reader #(
             run_odd <= 1'b0;
           else
             word_pairs <= word_pairs - 24'd1;
-          if (word_last) begin
-            run_loaded  <= 1'b0;
-            fetch_group <= fetch_group + 20'd1;
-          end
+          if (word_last)
+            run_loaded <= 1'b0;
           fetch_bank <= line_end ? 2'd0 : fetch_bank + 2'd1;
           if (line_end)
             fetch_line <= fetch_line + LINE_BITS'(1);
         end
 
-        if (line_written & ~(granted & line_end))
+        if (line_written & ~line_taken)
           lines_ready <= lines_ready + (LINE_BITS+1)'(1);
-        else if (~line_written & granted & line_end)
+        else if (~line_written & line_taken)
           lines_ready <= lines_ready - (LINE_BITS+1)'(1);
+
+        if (line_written)
+          lines_available <= 1'b1;
+        else if (line_taken)
+          lines_available <= lines_ready[LINE_BITS:1] != '0;
       end
     end
 
@@ -294,7 +307,6 @@ module leaf_reader #(
     assign return_line_end = read_line_end[LATENCY-1];
     assign return_data     = bank_rdata[128*return_bank +: 128];
 
-    // Next head record
     // A word that returns this cycle for the front slot is used directly, so a
     // lone way turns a slot around in five cycles and keeps one record per cycle.
     assign front_word  = slot_present[read_slot] ? slot_data[read_slot] : return_data;
@@ -368,8 +380,8 @@ module leaf_reader #(
         item_register <= next_item;
     end
 
-    assign head_valid[way]           = valid_register;
-    assign head_item[65*way +: 65]   = item_register;
+    assign head_valid[way]         = valid_register;
+    assign head_item[65*way +: 65] = item_register;
 
     // Lines released back to the fetch side
     always_ff @(posedge clk) begin

@@ -16,6 +16,7 @@ module axi_memory #(
   input  int           ar_stall_pct,
   input  int           aw_stall_pct,
   input  int           w_stall_pct,
+  input  logic         w_pause,
   input  int           r_gap_pct,
   input  int           b_delay_min,
   input  int           b_delay_max,
@@ -409,7 +410,7 @@ module axi_memory #(
 
       // write address and data
       awready = (aw_queue_address.size() < 8) && !chance(aw_stall_pct);
-      wready  = (w_queue.size() < 16) && !chance(w_stall_pct);
+      wready  = (w_queue.size() < 16) && !chance(w_stall_pct) && !w_pause;
       if (awvalid && awready) begin
         aw_queue_address.push_back(awaddr);
         aw_queue_length.push_back(awlen);

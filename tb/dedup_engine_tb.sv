@@ -179,6 +179,18 @@ module dedup_engine_tb;
   int   flip_burst   = -1;
   int   commit_delay = 0;
 
+  // Long W stalls, which fill the write stage
+  int   w_pause_every = 0;
+  int   w_pause_cycles = 0;
+  logic w_pause = 0;
+
+  always @(negedge clk) begin
+    if (w_pause_every > 0)
+      w_pause = (cycle % w_pause_every) >= (w_pause_every - w_pause_cycles);
+    else
+      w_pause = 0;
+  end
+
   axi_memory u_memory (
     .clk               (clk),
     .reset             (core_reset_model),
@@ -189,6 +201,7 @@ module dedup_engine_tb;
     .ar_stall_pct      (ar_stall_pct),
     .aw_stall_pct      (aw_stall_pct),
     .w_stall_pct       (w_stall_pct),
+    .w_pause           (w_pause),
     .r_gap_pct         (r_gap_pct),
     .b_delay_min       (b_delay_min),
     .b_delay_max       (b_delay_max),
@@ -607,8 +620,11 @@ module dedup_engine_tb;
       end
     end
 
-    // ready for the next edge
-    if (mc_respond) begin
+    // ready for the next edge, once the power-on reset has acted
+    if (!model_valid) begin
+      mc_ready = 0;
+      mc_open  = 0;
+    end else if (mc_respond) begin
       mc_ready = mc_open && mc_hold == 0;
       if (mc_hold > 0)
         mc_hold--;
@@ -1574,6 +1590,8 @@ module dedup_engine_tb;
   task automatic test_workload(string name, bit figure);
     opt_relaxed_commands = 0;
     run_epoch(name);
+    if (figure && figure_low < 0.9)
+      fail($sformatf("lowest merge pass rate %0.4f is below the specified 0.9 records per cycle", figure_low));
     if (figure)
       $display("FIGURE merge_records_per_cycle %0.4f", figure_low);
     else
@@ -2097,6 +2115,8 @@ module dedup_engine_tb;
       b_delay_max = 120;
     end
     void'($value$plusargs("wstall_pct=%d", w_stall_pct));
+    void'($value$plusargs("wpause_every=%d", w_pause_every));
+    void'($value$plusargs("wpause_cycles=%d", w_pause_cycles));
     void'($value$plusargs("bdelay_min=%d", b_delay_min));
     void'($value$plusargs("bdelay_max=%d", b_delay_max));
 
