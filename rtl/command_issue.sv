@@ -66,21 +66,36 @@ module command_issue (
   end
 
   // Counters
+  // The port handshake is registered before the increments, because
+  // mc_ready arrives late in the cycle.
+  logic transfer_q;
+  logic dirty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_q <= 1'b0;
+      dirty_q    <= 1'b0;
+    end else begin
+      transfer_q <= transfer;
+      dirty_q    <= drop | withdraw;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       command_count <= 25'd0;
       dirty_count   <= 25'd0;
     end else begin
-      if (transfer) begin
+      if (transfer_q) begin
         command_count <= command_count + 25'd1;
       end
 
-      if (drop | withdraw) begin
+      if (dirty_q) begin
         dirty_count <= dirty_count + 25'd1;
       end
     end
   end
 
-  assign idle = ~hold_valid;
+  assign idle = ~hold_valid & ~transfer_q & ~dirty_q;
 
 endmodule

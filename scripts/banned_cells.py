@@ -41,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--lib-dir", type=Path, required=True)
+    parser.add_argument("--forbid", action="store_true", help="exit 1 if any xp33 instance is left")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -73,6 +74,8 @@ def main():
     print(f"single_functions {' '.join(sorted(single))}")
     for function, count in sorted(only_xp33.items()):
         print(f"  {function:<12} {count}")
+    if args.forbid and banned:
+        sys.exit(f"{sum(banned.values())} banned xp33 instances left")
 
 
 if __name__ == "__main__":

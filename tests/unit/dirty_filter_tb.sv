@@ -124,6 +124,7 @@ module dirty_filter_tb;
 
   sram_256x128 u_dirty0 (
     .clk   (clk),
+    .rst   (rst),
     .ce    (d0_ce),
     .we    (d0_we),
     .addr  (d0_addr),
@@ -133,6 +134,7 @@ module dirty_filter_tb;
 
   sram_256x128 u_dirty1 (
     .clk   (clk),
+    .rst   (rst),
     .ce    (d1_ce),
     .we    (d1_we),
     .addr  (d1_addr),
@@ -499,9 +501,9 @@ module dirty_filter_tb;
     int mismatches;
     mismatches = 0;
     for (int index = 0; index < 32768; index++) begin
-      if (u_dirty0.memory[index / 128][index % 128] !== (bit_time0[index] != NEVER))
+      if (u_dirty0.u_macro.memory[index / 128][index % 128] !== (bit_time0[index] != NEVER))
         mismatches++;
-      if (u_dirty1.memory[index / 128][index % 128] !== (bit_time1[index] != NEVER))
+      if (u_dirty1.u_macro.memory[index / 128][index % 128] !== (bit_time1[index] != NEVER))
         mismatches++;
     end
     if (mismatches != 0)

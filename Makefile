@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build flow of the dedup engine
+# ----------------------------------------------------------------------------
+
+DESIGN   := dedup_engine
+THREADS  ?= 4
+export THREADS
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+SIGNOFF  ?= signoff
+
+RTL      := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl flow/load.tcl
+SDC      := constraints/$(DESIGN).sdc
+
+NETLIST   := build/synth/$(DESIGN).v
+FLOORPLAN := build/floorplan/$(DESIGN).odb
+GRID      := build/pdn/$(DESIGN).odb
+SCAN      := build/scan/$(DESIGN).odb
+GLOBAL    := build/place/global.odb
+PLACED    := build/place/$(DESIGN).odb
+
+.PHONY: all synth floorplan pdn scan global place ci-flow check-floorplan early early-global clean FORCE
+all: place
+
+synth:     $(NETLIST)
+floorplan: $(FLOORPLAN)
+pdn:       $(GRID)
+scan:      $(SCAN)
+global:    $(GLOBAL)
+place:     $(PLACED)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# Each stage reruns when the hash of its inputs changes, not their dates. A
+# stamp is rewritten only when its content differs, so make sees a new date
+# on it exactly then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build/synth/inputs.sha256: $(RTL) flow/synth.tcl $(SETTINGS) FORCE
+	$(stamp)
+build/floorplan/inputs.sha256: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+build/pdn/inputs.sha256: $(FLOORPLAN) flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+build/scan/inputs.sha256: $(GRID) flow/scan.tcl $(SETTINGS) FORCE
+	$(stamp)
+build/place/global.sha256: $(SCAN) flow/global_place.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+build/place/inputs.sha256: $(GLOBAL) flow/place.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(NETLIST): build/synth/inputs.sha256
+	$(YOSYS) -c flow/synth.tcl -q -l build/synth/synth.log
+
+$(FLOORPLAN): build/floorplan/inputs.sha256
+	$(OPENROAD) flow/floorplan.tcl > build/floorplan/floorplan.log 2>&1 || { tail -3 build/floorplan/floorplan.log; exit 1; }
+
+$(GRID): build/pdn/inputs.sha256
+	$(OPENROAD) flow/pdn.tcl > build/pdn/pdn.log 2>&1 || { tail -3 build/pdn/pdn.log; exit 1; }
+
+$(SCAN): build/scan/inputs.sha256
+	$(OPENROAD) flow/scan.tcl > build/scan/scan.log 2>&1 || { tail -3 build/scan/scan.log; exit 1; }
+
+$(GLOBAL): build/place/global.sha256
+	$(OPENROAD) flow/global_place.tcl > build/place/global.log 2>&1 || { tail -3 build/place/global.log; exit 1; }
+
+$(PLACED): build/place/inputs.sha256
+	$(OPENROAD) flow/place.tcl > build/place/place.log 2>&1 || { tail -3 build/place/place.log; exit 1; }
+
+# ============================================================================
+# Checks
+# ============================================================================
+# The continuous-integration run stops after global placement
+ci-flow: $(GLOBAL)
+	$(OPENROAD) flow/ci_check.tcl > build/place/ci_check.log 2>&1 || { tail -3 build/place/ci_check.log; exit 1; }
+	CHECK_DB=$(GLOBAL) $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_global.log 2>&1 || { tail -3 build/place/check_global.log; exit 1; }
+
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1 || { tail -3 build/place/check_floorplan.log; exit 1; }
+
+early: $(PLACED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED)
+
+# ============================================================================
+# Tests
+# ============================================================================
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+VERILATOR    ?= verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
+
+.PHONY: model-tests unit function ci
+model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+# Each unit bench must end on BENCH PASS
+unit:
+	@mkdir -p build/unit
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$bench .sv); \
+	  $(VERILATOR) --top-module $$name -Mdir build/unit/$$name $(RTL) tb/models/*.sv $$bench > build/unit/$$name.build.log 2>&1 \
+	    || { echo "$$name: build failed"; failed=1; continue; }; \
+	  timeout 600 build/unit/$$name/V$$name > build/unit/$$name.log 2>&1; \
+	  if grep -q "^BENCH PASS" build/unit/$$name.log && ! grep -q "BENCH FAIL" build/unit/$$name.log; then \
+	    echo "$$name: BENCH PASS"; else echo "$$name: BENCH FAIL"; failed=1; fi; \
+	done; exit $$failed
+
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+early-global: $(GLOBAL)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(GLOBAL) -j $(THREADS) --out build/signoff/early
+
+ci: model-tests unit function ci-flow early-global
+
+clean:
+	rm -rf build/synth build/floorplan build/pdn build/scan build/place
+
+FORCE:

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# load.tcl    Timing views, dont-use list and wire parasitics
+# ----------------------------------------------------------------------------
+
+set_thread_count $thread_count
+source $platform_dir/liberty_suppressions.tcl
+
+foreach lib [concat $cell_libs $macro_libs [list $driver_lib]] {
+  read_liberty $lib
+}
+set_dont_use $dont_use
+
+# Wire RC
+source $platform_dir/setRC.tcl
+
+# The kit leaves M8 and M9 without resistance, which stops grid analysis.
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1

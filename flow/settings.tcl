@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Flow settings of the dedup engine, by stage
+# ----------------------------------------------------------------------------
+
+set design          dedup_engine
+set merge_ways      8
+set thread_count    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ============================================================================
+# Kit
+# ============================================================================
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir     $platform_dir/lib/NLDM
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names     {fakeram_256x128 fakeram7_64x256}
+set macro_lefs      [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }]
+set macro_libs      [lmap name $macro_names { string cat $liberty_dir/$name.lib }]
+
+# Slow corner views, LVT first
+set cell_libs {}
+foreach vt {LVT SLVT} {
+  lappend cell_libs \
+    $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# The port driver of the constraints is an RVT buffer, read for its arcs only
+set driver_lib      $liberty_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# DFFHQx4 has Q and no scan twin, so every flop must come out as DFFHQN
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG* SDF* *_ASAP7_75t_R}
+set slvt_share_max  0.25
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+set synth_lib_tag   L
+set abc_delay_ps    900
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set port_buffer     {BUFx2_ASAP7_75t_L A Y}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The first synthesis came to 17,200 um2 of cells and 11,400 um2 of macros,
+# about 30,000 um2 after scan, which fills 300 x 200 um to 52%.
+set die_width       300.0
+set die_height      200.0
+set core_inset      2.16
+set site            asap7sc7p5t
+set south_band      20.0
+set macro_halo      {3.0 2.0}
+set leaf_channel    14.0
+set dirty_channel   12.0
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+set utilization_max 0.60
+
+# Pin edges by prefix, in order along each edge
+set pin_edges {
+  south {m_axi_}
+  west  {rec_ wrn_}
+  east  {mc_}
+  north {clk rst_n ctl_rst_n ctl_phase s_axil_ scan_}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_depth            0.4
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width      0.018
+set top_pin_layer   M9
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chains     16
+set synchronizers   {u_core_reset_sync u_ctl_reset_sync}
+set scan_exclude    [lmap sync $synchronizers { string cat $sync .* }]
+set scan_swap       {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+                     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density   0.60
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer  M4

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl    Placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/$design.odb"}]
+read_db $database
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set failures {}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set utilization [expr {$used / $core_area}]
+puts [format "utilization %.3f, SLVT share %.3f" $utilization [expr {double($slvt) / $cells}]]
+if {$utilization > $utilization_max} {
+  lappend failures [format "utilization %.3f is above %.2f" $utilization $utilization_max]
+}
+if {double($slvt) / $cells > $slvt_share_max} {
+  lappend failures "SLVT share is above $slvt_share_max"
+}
+
+# ============================================================================
+# Macros and keep-outs
+# ============================================================================
+lassign $macro_halo halo_x halo_y
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend failures "macro [$inst getName] is [$inst getOrient], not N or FN"
+  }
+  set box [$inst getBBox]
+  lappend keepouts [list [$inst getName] \
+    [expr {[$box xMin] - round($halo_x * $units)}] [expr {[$box yMin] - round($halo_y * $units)}] \
+    [expr {[$box xMax] + round($halo_x * $units)}] [expr {[$box yMax] + round($halo_y * $units)}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend failures "[$inst getName] lies in the keep-out of $name"
+    }
+  }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+  set name [string map {\\ {}} [$term getName]]
+  set edge ""
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $top_pin_layer} {
+          lappend failures "supply pin $name is on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  foreach {side prefixes} $pin_edges {
+    foreach prefix $prefixes {
+      if {$name eq $prefix || ([string index $prefix end] eq "_" && [string match ${prefix}* $name])} {
+        set edge $side
+      }
+    }
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set actual ""
+      if {[$box yMin] == [$die yMin]} { set actual south }
+      if {[$box yMax] == [$die yMax]} { set actual north }
+      if {[$box xMin] == [$die xMin]} { set actual west }
+      if {[$box xMax] == [$die xMax]} { set actual east }
+      if {$actual ne $edge} {
+        lappend failures "port $name is on the $actual edge, not $edge"
+      }
+      if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $max_signal_layer] getRoutingLevel]} {
+        lappend failures "port $name is on $layer"
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+if {[[$tech findLayer $max_signal_layer] getRoutingLevel] > 7} {
+  lappend failures "signals may route on $max_signal_layer"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getSWires]]} {
+    lappend failures "signal net [$net getName] has special wiring"
+  }
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+proc excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm [string map {[ \\[ ] \\]} "scan_in\[$chain\]"]] getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL"} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      foreach term [$net getBTerms] {
+        if {[string match scan_out* [string map {\\ {}} [$term getName]]]} {
+          set end [string map {\\ {}} [$term getName]]
+        }
+      }
+      if {[llength $next] > 1} {
+        lappend failures "chain $chain forks at net [$net getName]"
+      }
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $chained [$flop getName]]} {
+      lappend failures "chain $chain loops at [$flop getName]"
+      break
+    }
+    dict set chained [$flop getName] $chain
+    if {[excluded [$flop getName]]} {
+      lappend failures "chain $chain passes a synchronizer flop [$flop getName]"
+    }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend failures "chain $chain ends at '$end', not scan_out\[$chain\]"
+  }
+  lappend lengths $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
+    lappend failures "flop [$inst getName] is in no chain"
+  }
+  if {[string match DFF* $master] && ![excluded [$inst getName]]} {
+    lappend failures "flop [$inst getName] has no scan"
+  }
+  if {[string match SDF* $master]} { incr flops }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend failures "chain lengths run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+puts "chains: $scan_chains, $flops scan flops, lengths $lengths"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+foreach failure [lrange $failures 0 49] {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: pass"
