@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
-read_db build/place/global.odb
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/global.odb"}]
 source flow/load.tcl
 
 set failures {}

@@ -84,9 +84,16 @@ set dirty_x [expr {$core_x1 - $halo_x - 2 * $bank_width - $dirty_channel}]
 put_macro u_dirty0.u_macro $dirty_x $dirty_y MY
 put_macro u_dirty1.u_macro [expr {$dirty_x + $bank_width + $dirty_channel}] $dirty_y R0
 
+# Keep-outs as hard placement blockages, so that global placement already
+# leaves the halo free and the pin faces stay reachable
+set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {[$box xMin] - round($halo_x * $units)}] [expr {[$box yMin] - round($halo_y * $units)}] \
+      [expr {[$box xMax] + round($halo_x * $units)}] [expr {[$box yMax] + round($halo_y * $units)}]
   }
 }
 

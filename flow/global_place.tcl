@@ -79,5 +79,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $total flops in $scan_chains chains"
 
+# Timing-driven placement leaves its buffers off the supply nets
+global_connect
+
 file mkdir build/place
+# Supplies of the cells added in this stage
+global_connect
+
 write_db build/place/global.odb

@@ -25,6 +25,7 @@ repair_timing -setup -skip_pin_swap -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # ============================================================================
 # Reports
@@ -51,6 +52,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set summary [open build/place/reports/summary.rpt a]
 puts $summary [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 close $summary
+
+# Supplies of the cells added in this stage
+global_connect
 
 write_db build/place/$design.odb
 write_def build/place/$design.def

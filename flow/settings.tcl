@@ -57,7 +57,7 @@ set site            asap7sc7p5t
 set south_band      20.0
 set macro_halo      {3.0 2.0}
 set leaf_channel    14.0
-set dirty_channel   12.0
+set dirty_channel   20.0
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    25
 set utilization_max 0.60

@@ -50,12 +50,21 @@ foreach inst [$block getInsts] {
     [expr {[$box xMin] - round($halo_x * $units)}] [expr {[$box yMin] - round($halo_y * $units)}] \
     [expr {[$box xMax] + round($halo_x * $units)}] [expr {[$box yMax] + round($halo_y * $units)}]]
 }
+# Before legalization only a cell's centre is held out of a keep-out
+set global [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$global} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set extent [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
+  }
+  lassign $extent left bottom right top
   foreach keepout $keepouts {
     lassign $keepout name x0 y0 x1 y1
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
       lappend failures "[$inst getName] lies in the keep-out of $name"
     }
   }
@@ -128,6 +137,33 @@ proc excluded {name} {
   return 0
 }
 
+# Repair may put buffers or inverters between a flop and the next scan input,
+# so the walk passes through them.
+proc chain_loads {net depth} {
+  set flops {}
+  set ports {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend flops $inst
+    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [chain_loads [$output getNet] [expr {$depth + 1}]] more_flops more_ports
+          lappend flops {*}$more_flops
+          lappend ports {*}$more_ports
+        }
+      }
+    }
+  }
+  foreach term [$net getBTerms] {
+    lappend ports [string map {\\ {}} [$term getName]]
+  }
+  return [list $flops $ports]
+}
+
 set chained {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -135,16 +171,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set end ""
   while {$net ne "NULL"} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next [$iterm getInst]
-      }
-    }
+    lassign [chain_loads $net 0] next ports
     if {[llength $next] != 1} {
-      foreach term [$net getBTerms] {
-        if {[string match scan_out* [string map {\\ {}} [$term getName]]]} {
-          set end [string map {\\ {}} [$term getName]]
+      foreach port $ports {
+        if {[string match scan_out* $port]} {
+          set end $port
         }
       }
       if {[llength $next] > 1} {
