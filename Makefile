@@ -83,7 +83,7 @@ $(PLACED): build/place/inputs.sha256
 # The continuous-integration run stops after global placement
 ci-flow: $(GLOBAL)
 	$(OPENROAD) flow/ci_check.tcl > build/place/ci_check.log 2>&1 || { tail -3 build/place/ci_check.log; exit 1; }
-	CHECK_DB=$(GLOBAL) $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_global.log 2>&1 || { tail -3 build/place/check_global.log; exit 1; }
+	CHECK_DB=$(GLOBAL) CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_global.log 2>&1 || { tail -3 build/place/check_global.log; exit 1; }
 
 check-floorplan: $(PLACED)
 	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1 || { tail -3 build/place/check_floorplan.log; exit 1; }

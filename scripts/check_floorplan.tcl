@@ -6,6 +6,12 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/$design.odb"}]
 read_db $database
 
+# Global placement overlaps cells by design, so its keep-outs are judged on a
+# legalized copy held in memory only
+if {[info exists ::env(CHECK_GLOBAL)]} {
+  detailed_placement
+}
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
