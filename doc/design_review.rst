@@ -2,9 +2,9 @@
 .. design_review.rst    Faults found in the plan and their cover
 .. ----------------------------------------------------------------------------
 
-=========================
+===========================
 dedup_engine: Design Review
-=========================
+===========================
 
 The plan was reviewed by reading it against the requirements, with each fault
 shown by a worked case. The plan was then fixed. The table keeps the failing

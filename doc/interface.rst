@@ -121,6 +121,9 @@ ID return in order, as AXI4 requires. Up to 8 read IDs are in use at once in
 a merge pass. The engine issues no read of an address before the B response of
 every earlier write to it. The final write burst of a stream is padded to 4
 beats with WSTRB 0, so every buffer must be sized to a multiple of 256 bytes.
+A stream with no item writes no burst. A run read may continue past the end of
+the pass's last run up to the end of that run's 256-byte block, and never
+into another run. Write data may be offered before its AW.
 
 1.6 Control, ``s_axil_`` (north, ``clk_ctl``)
 ---------------------------------------------
@@ -152,7 +155,10 @@ Port                Dir    Bits   Function
 ==================  =====  =====  ========================================================
 
 The subordinate handles one write and one read at a time. AW and W may arrive
-in either order or together.
+in either order or together, and the write takes effect once both are held and
+no B response is pending. A read is answered one control cycle after AR.
+Address bits 1:0 are ignored, and offsets 0x048 to 0xFFC are unmapped.
+CONTROL acts only when WSTRB bit 0 is set.
 
 2. Registers
 ============
