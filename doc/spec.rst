@@ -375,8 +375,10 @@ ends, and its first control edge follows that cycle's end.
 ============
 
 The outline is a 3:2 rectangle, width to height, at 52% utilization of cells
-and macros over the core. The trial outline is 240 x 160 um. It is fixed at
-RTL freeze from the measured area.
+and macros over the core. The plan's trial outline of 240 x 160 um would
+have held the first netlist at 77% before scan, so the trial outline is
+300 x 200 um, on which the 8-way design is placed at 45%. The outline is fixed
+at RTL freeze from the measured area.
 
 The regions follow the data flow.
 
