@@ -80,7 +80,7 @@ build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FO
 	$(stamp)
 build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
-build/final/inputs.sha256: $(ECO) flow/finish.tcl $(SETTINGS) $(SDC) FORCE
+build/final/inputs.sha256: $(ECO) flow/finish.tcl flow/views.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/final/gds.sha256: $(FINAL) scripts/stream_gds.py FORCE
 	$(stamp)
@@ -123,6 +123,7 @@ $(ECO): build/eco/inputs.sha256
 
 $(FINAL): build/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl > build/final/finish.log 2>&1 || { tail -3 build/final/finish.log; exit 1; }
+	$(OPENROAD) flow/views.tcl > build/final/views.log 2>&1 || { tail -3 build/final/views.log; exit 1; }
 
 # The SRAMs have no layout in the kit and stay black boxes
 KIT := $(FLOW_HOME)/platforms/asap7

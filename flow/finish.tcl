@@ -43,23 +43,12 @@ foreach term [$block getBTerms] {
 }
 
 # ============================================================================
-# Final views
+# Final database
 # ============================================================================
-# The database and DEF are written before extraction, which drops the
-# router's patches
+# The timer keeps its own copy of the ports, which the renames above leave
+# stale: a timing command in this session then stops on a segmentation fault
+# (seen in read_sdc), and the netlist writer keeps the old names. The other
+# views are written from this database in a session of their own
+# (flow/views.tcl).
 file mkdir build/final
 write_db build/final/$design.odb
-write_def build/final/$design.def
-write_verilog build/final/$design.v
-write_verilog -include_pwr_gnd build/final/${design}_pg.v
-
-# Parasitics with the kit's extraction rules
-read_sdc constraints/$design.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/final/$design.spef
-
-# The extractor only warns when it finds no wires
-if {![file exists build/final/$design.spef] || [file size build/final/$design.spef] == 0} {
-  error "no parasitics written"
-}
