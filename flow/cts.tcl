@@ -128,7 +128,11 @@ clock_tree_synthesis \
 # ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
-# Each SRAM joins the leaf buffer of the core tree nearest its clock pin.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer of the core tree. The SRAM clock then
+# passes as many buffers as a flop's, and its 25 fF pin does not load a leaf
+# net: hung on the leaf itself, as in the first full pass, it slowed the
+# clock edge of the leaf's flops past the 60 ps limit at TT.
 proc tree_leaves {net} {
   set leaves {}
   set drives_sink 0
@@ -151,8 +155,16 @@ set leaves [tree_leaves $tap_net]
 if {[llength $leaves] == 0} {
   error "no leaf buffer found below clk_tap"
 }
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
+if {$sram_master eq "NULL"} {
+  error "no cell $sram_clock_buffer"
+}
+set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+set gap [expr {round(1.0 * $units)}]
+set sram_index 0
 foreach pin $sram_pins {
-  set box [[$pin getInst] getBBox]
+  set macro [$pin getInst]
+  set box [$macro getBBox]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -164,10 +176,31 @@ foreach pin $sram_pins {
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm Y] getNet]
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$pin getInst] getName] $sram_clock_pin \
-    [$best getName] [expr {double($best_distance) / $units}]]
+  set feed [[$best findITerm A] getNet]
+  if {$feed eq "NULL"} {
+    error "leaf [$best getName] has no input net"
+  }
+  # The buffer stands outside the halo, level with the pin, on the macro's
+  # side where the pin lies
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo_x - $gap - [$sram_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo_x + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkbuf_sram_${sram_index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "cts: %s/%s on %s, fed like %s, %.1f um away" [$macro getName] $sram_clock_pin \
+    [$buffer getName] [$best getName] [expr {double($best_distance) / $units}]]
+  incr sram_index
 }
+global_connect
+detailed_placement
 
 # ============================================================================
 # Repair after the tree

@@ -14,6 +14,34 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 set_macro_extension 2
 
+# ============================================================================
+# Trunk rule off during global routing
+# ============================================================================
+# The global router charges and refunds a net with a non-default rule at
+# different costs when it rips the net up, so an incremental route after
+# repair can take an edge's usage below zero (GRT-0229, usage=65535). The
+# trunk nets get guides of their own below, so the router sees them without
+# their rule, and the rule goes back on before detailed routing.
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "no clock_trunk rule in the database"
+}
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  } elseif {$rule ne "NULL"} {
+    error "net [$net getName] has the unexpected rule [$rule getName]"
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "no net has the clock_trunk rule"
+}
+puts "route: rule clock_trunk off [llength $trunk_nets] nets while routing globally"
+
 file mkdir build/route/reports
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file build/route/reports/congestion.rpt
@@ -25,7 +53,7 @@ report_worst_slack -min
 # Repair on global-route parasitics
 # ============================================================================
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_pin_swap -max_passes $setup_passes
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/reports/congestion_incremental.rpt
@@ -41,7 +69,10 @@ check_antennas
 # The trunk nets get guides of their own, east on M6 and south on M7, with a
 # stack of every layer at each pin's routing cell. The detailed router keeps
 # to them, so the trunk stays on the two thick-pitch layers.
-set block [ord::get_db_block]
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+
 set tech [ord::get_db_tech]
 lassign $trunk_layers east_layer south_layer
 set east_layer [$tech findLayer $east_layer]
@@ -79,8 +110,7 @@ foreach layer [$tech getLayers] {
 }
 
 set trunk_count 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} continue
+foreach net $trunk_nets {
   set points [pin_points $net]
   if {[llength $points] != 2} {
     error "trunk net [$net getName] has [llength $points] pins"

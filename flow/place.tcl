@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Setup repair by sizing, buffering and Vt swaps, before legalization
 repair_timing -setup -skip_pin_swap -max_passes 5

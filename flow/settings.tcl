@@ -100,6 +100,10 @@ set max_signal_layer M7
 set min_clock_layer  M4
 set route_adjustment 0.25
 set route_iterations 64
+# The first full pass left 78 to 89 pins over the 320 ps slew limit after
+# routing, where repair had met it on estimates
+set repair_slew_margin  20
+set repair_cap_margin   20
 set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ============================================================================
@@ -120,9 +124,13 @@ set trunk_guide_reach   2.0
 set tree_root_buffer    BUFx12f_ASAP7_75t_SL
 set tree_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_cluster_size   30
+set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set tree_cluster_diameter 60
 set setup_passes        10
-set hold_margin_ps      8
+# The first full pass met hold at FF by 7 ps on placement estimates and
+# missed it by 9 ps after routing on scan inputs, so the margin covers the
+# 17 ps seen between the two
+set hold_margin_ps      20
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
