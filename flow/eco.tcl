@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The router's database callbacks need its grid, even though no net is
-# routed again
+# The repair's database callbacks need the router's grid, even though no
+# net is routed again
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 global_route -start_incremental
 
@@ -86,4 +86,16 @@ puts "eco: $swaps Vt swaps"
 
 report_worst_slack -max
 report_tns
-write_db build/eco/$design.odb
+
+# The router's callbacks drop the wires of every net on a swapped cell, so
+# this session's database is not written. The swaps are applied to the
+# routed database in a session of their own (flow/eco_apply.tcl).
+set list [open build/eco/vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [[$inst getMaster] getName]
+  if {[dict get $before $name] ne $new} {
+    puts $list "$name $new"
+  }
+}
+close $list
