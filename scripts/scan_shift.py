@@ -103,6 +103,7 @@ class Netlist:
         self.outputs = []
         self.instances = {}
         self.alias = {}
+        self.buses = {}
         body = re.sub(r"//[^\n]*|/\*.*?\*/", lambda m: " " * len(m.group(0)), self.text, flags=re.S)
         start = body.find(";") + 1
         for match in re.finditer(r"[^;]+;", body[start:]):
@@ -112,10 +113,22 @@ class Netlist:
                 continue
             keyword = words[0]
             if keyword in ("input", "output"):
-                names = [plain(n) for n in re.findall(r"(\\\S+\s|[\w\[\]]+)\s*[,;]", statement.split(None, 1)[1])]
-                if re.match(r"\s*\[", statement.split(None, 1)[1]):
-                    raise CheckError("bus ports in the netlist are not supported")
-                (self.inputs if keyword == "input" else self.outputs).extend(names)
+                declared = statement.split(None, 1)[1]
+                bus = re.match(r"\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", declared)
+                if bus:
+                    declared = declared[bus.end():]
+                names = [plain(n) for n in re.findall(r"(\\\S+\s|[\w\[\]]+)\s*[,;]", declared)]
+                if not names:
+                    raise CheckError(f"cannot parse port declaration: {statement.strip()[:80]}")
+                ports = self.inputs if keyword == "input" else self.outputs
+                for name in names:
+                    if bus:
+                        high, low = int(bus.group(1)), int(bus.group(2))
+                        self.buses[name] = (high, low)
+                        step = -1 if high >= low else 1
+                        ports.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+                    else:
+                        ports.append(name)
             elif keyword in ("wire", "endmodule", "module"):
                 continue
             elif keyword == "assign":
@@ -303,11 +316,23 @@ def write_bench(netlist, bench, cycles):
     tied = {"clk", "rst_n", "ctl_rst_n", "scan_en"} | {f"scan_in[{i}]" for i in range(CHAINS)}
     connections = ["    .clk       (clk)", "    .rst_n     (rst_n)",
                    "    .ctl_rst_n (ctl_rst_n)", "    .scan_en   (scan_en)"]
-    for chain in range(CHAINS):
-        connections.append(f"    .{escaped(f'scan_in[{chain}]')}(scan_in[{chain}])")
-        connections.append(f"    .{escaped(f'scan_out[{chain}]')}(scan_out[{chain}])")
+    # A port bus is joined whole, a split bit by its escaped name
+    for name in ("scan_in", "scan_out"):
+        if name in netlist.buses:
+            if netlist.buses[name] != (CHAINS - 1, 0):
+                raise CheckError(f"{name} is [{netlist.buses[name][0]}:{netlist.buses[name][1]}], not [{CHAINS - 1}:0]")
+            connections.append(f"    .{name}({name})")
+        else:
+            for chain in range(CHAINS):
+                connections.append(f"    .{escaped(f'{name}[{chain}]')}({name}[{chain}])")
+    tied_buses = {"scan_in"}
     for port in netlist.inputs:
-        if port not in tied:
+        bus = port.split("[", 1)[0]
+        if bus in netlist.buses:
+            if bus not in tied_buses:
+                tied_buses.add(bus)
+                connections.append(f"    .{bus}('0)")
+        elif port not in tied:
             connections.append(f"    .{escaped(port)}(1'b0)")
     ports = ",\n".join(connections)
     bench.write_text(f"""// ----------------------------------------------------------------------------
