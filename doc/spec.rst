@@ -432,8 +432,10 @@ the clock sinks, with one buffer by the pin, one at the centre and at most
 rule of double width and spacing. The tree builder takes over at the centre,
 with SLVT buffers and leaves of at most 30 sinks within 60 um. The control
 clock gets its own tree behind the clock gate. SRAM clock pins are held off
-the clock while the tree is built and then join the leaf buffer of the
-register tree nearest to each of them.
+the clock while the tree is built. Each SRAM then gets a leaf buffer of its
+own (``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the
+nearest leaf buffer of the register tree. The SRAM clock so passes as many
+buffers as a register's, and its 25 fF pin loads no register leaf.
 
 Insertion delay is the latest arrival of the active clock edge at a register
 or SRAM clock pin, counted from the ``clk`` port with the 5% late derate, and
