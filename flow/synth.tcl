@@ -29,22 +29,10 @@ foreach lib $macro_libs {
 # ============================================================================
 # Elaboration
 # ============================================================================
-# The design is read by module and flattened before the coarse passes. The
-# optimizer merges the register arrays of a module (such as the sorter's
-# entries) into wider registers, and their flops are named after the merged
-# words. Read so, the netlist's flops carry the names that the RTL's own
-# reading gives, so that the RTL comparison pairs each register with its
-# own; a flat read named the sorter's entries differently.
-yosys read_slang --top $design --single-unit --keep-hierarchy --compat=vcs \
-  --ignore-assertions --ignore-timing --unroll-limit 200000 \
-  -G MERGE_WAYS=$merge_ways {*}[lsort [glob rtl/*.sv]]
+yosys read_slang --top $design -G MERGE_WAYS=$merge_ways {*}[lsort [glob rtl/*.sv]]
 yosys hierarchy -check -top $design
-yosys proc
-yosys flatten -noscopeinfo
-yosys tribuf
 
-yosys synth -top $design -run coarse:fine
-yosys synth -top $design -run fine: -noabc
+yosys synth -top $design -flatten -noabc
 yosys opt_clean -purge
 
 # Flops take the names of their registers, which the scan stage reads
