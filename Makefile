@@ -78,7 +78,7 @@ build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
 	$(stamp)
-build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_apply.tcl $(SETTINGS) $(SDC) FORCE
+build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/final/inputs.sha256: $(ECO) flow/finish.tcl flow/views.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
@@ -120,6 +120,8 @@ $(ROUTED): build/route/inputs.sha256
 
 $(ECO): build/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || { tail -3 build/eco/eco.log; exit 1; }
+	$(OPENROAD) flow/eco_hold.tcl > build/eco/eco_hold.log 2>&1 || { tail -3 build/eco/eco_hold.log; exit 1; }
+	$(OPENROAD) flow/eco_check.tcl > build/eco/eco_check.log 2>&1 || { tail -3 build/eco/eco_check.log; exit 1; }
 	$(OPENROAD) flow/eco_apply.tcl > build/eco/eco_apply.log 2>&1 || { tail -3 build/eco/eco_apply.log; exit 1; }
 
 $(FINAL): build/final/inputs.sha256
@@ -132,8 +134,10 @@ $(GDS): build/final/gds.sha256
 	$(PYTHON_EXE) scripts/stream_gds.py --def build/final/$(DESIGN).def --top $(DESIGN) \
 	  --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	        $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef \
+	        $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	        $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef \
 	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	        $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
 	  --black-box fakeram_256x128 fakeram7_64x256 \
 	  --out $@ > build/final/stream.log 2>&1 || { tail -3 build/final/stream.log; exit 1; }
 

@@ -46,6 +46,33 @@ global_route -start_incremental
 repair_timing -setup -max_passes $setup_passes -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
+# Pins over the slew limit get the SLVT twin of their driver
+set slew_report build/eco/slew.rpt
+for {set round 0} {$round < 3} {incr round} {
+  tee -quiet -file $slew_report {report_check_types -max_slew -violators}
+  set report [open $slew_report]
+  set drivers {}
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin_name]} continue
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [get_lib_cells -quiet */$twin] ne ""} {
+        dict set drivers [get_full_name $inst] $twin
+      }
+    }
+  }
+  close $report
+  if {[dict size $drivers] == 0} break
+  dict for {name twin} $drivers {
+    replace_cell [get_cells $name] [get_lib_cells */$twin]
+    puts "eco: $name to $twin for slew"
+  }
+}
+report_check_types -max_slew -violators
+
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

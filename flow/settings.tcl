@@ -134,6 +134,13 @@ set hold_margin_ps      20
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
+# Delay cells, buffers and scan flops on hold paths that miss after routing
+# are swapped to their RVT twins, which share the layout, so no wire
+# changes. The RVT buffer library is read for the port driver already.
+set hold_eco_lef        $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set hold_eco_lib        $liberty_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set hold_eco_margin_ps  5
+
 # ============================================================================
 # Repair scope
 # ============================================================================

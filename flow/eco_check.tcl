@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# eco_check.tcl    Setup and slew at SS after every ECO swap
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+read_db build/route/$design.odb
+read_lef $hold_eco_lef
+source flow/load.tcl
+read_liberty $hold_eco_lib
+
+foreach path {build/eco/vt_swaps.txt build/eco/hold_swaps.txt} {
+  set list [open $path]
+  while {[gets $list line] >= 0} {
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $list
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+relax_scan_enable
+set_propagated_clock [all_clocks]
+read_spef build/eco/routed.spef
+
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > build/eco/setup.rpt
+
+# The hold swaps slow only their own paths, which must still meet setup
+set worst [sta::worst_slack_cmd max]
+if {$worst < 0} {
+  error "eco: setup misses by [expr {-$worst}] after the swaps"
+}
