@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set new [[$inst getMaster] getName]
   if {[dict get $before $name] ne $new} {
-    puts $list "$name $new"
+    puts $list [list $name $new]
   }
 }
 close $list

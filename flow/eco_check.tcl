@@ -12,7 +12,11 @@ foreach path {build/eco/vt_swaps.txt build/eco/hold_swaps.txt} {
   set list [open $path]
   while {[gets $list line] >= 0} {
     lassign $line name master
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
   close $list
 }

@@ -17,7 +17,11 @@ proc apply_swaps {path} {
   set list [open $path]
   while {[gets $list line] >= 0} {
     lassign $line name master
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
   close $list
 }
@@ -75,8 +79,9 @@ for {set round 0} {$round < 6} {incr round} {
   }
   dict for {name inst} $chosen {
     set cell [twin $inst]
+    set db_name [[sta::sta_to_db_inst $inst] getName]
     replace_cell $inst $cell
-    lappend swaps $name [get_name $cell]
+    lappend swaps $db_name [get_name $cell]
   }
   puts "eco: hold round $round, [llength $paths] paths within the margin, [dict size $chosen] swaps"
   if {[dict size $chosen] == 0} break
@@ -87,7 +92,7 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 
 set list [open build/eco/hold_swaps.txt w]
 foreach {name twin} $swaps {
-  puts $list "$name $twin"
+  puts $list [list $name $twin]
 }
 close $list
 puts "eco: [expr {[llength $swaps] / 2}] RVT swaps for hold"
