@@ -104,7 +104,9 @@ set route_iterations 64
 # routing, where repair had met it on estimates
 set repair_slew_margin  20
 set repair_cap_margin   20
-set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Each implant needs its own fillers, RVT for the hold swaps of the ECO
+set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                      FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ============================================================================
 # Clock tree
