@@ -38,8 +38,10 @@ report_worst_slack -min
 # ============================================================================
 # Each path that misses hold, with a margin for the gap to sign-off's
 # extraction, gets the RVT twin of its LVT delay cells and of the buffers
-# that drive it alone. A path with neither gets an RVT launch flop. The
-# check session that follows holds every path to setup at SS.
+# that drive it alone. A path with neither gets an RVT launch flop, and
+# failing that an RVT capture flop, whose SI hold time is 2 to 3 ps shorter
+# at low slew. The check session that follows holds every path to setup at
+# SS.
 proc twin {inst} {
   set master [get_property $inst ref_name]
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
@@ -69,9 +71,13 @@ for {set round 0} {$round < 6} {incr round} {
         lappend delays $inst
       }
     }
+    set capture [get_cells -of_objects [get_property $path endpoint]]
     set candidates [lmap inst $delays { expr {[twin $inst] ne "" ? $inst : [continue]} }]
-    if {[llength $candidates] == 0 && $launch ne "" && [string match SDFH* [get_property $launch ref_name]] && [twin $launch] ne ""} {
-      set candidates [list $launch]
+    foreach flop [list $launch $capture] {
+      if {[llength $candidates] == 0 && $flop ne "" && [string match SDFH* [get_property $flop ref_name]]
+          && [twin $flop] ne ""} {
+        set candidates [list $flop]
+      }
     }
     foreach inst $candidates {
       dict set chosen [get_full_name $inst] $inst
