@@ -78,7 +78,7 @@ build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
 	$(stamp)
-build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl $(SETTINGS) $(SDC) FORCE
+build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/final/inputs.sha256: $(ECO) flow/finish.tcl flow/views.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
@@ -120,6 +120,7 @@ $(ROUTED): build/route/inputs.sha256
 
 $(ECO): build/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || { tail -3 build/eco/eco.log; exit 1; }
+	$(OPENROAD) flow/eco_clock.tcl > build/eco/eco_clock.log 2>&1 || { tail -3 build/eco/eco_clock.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > build/eco/eco_hold.log 2>&1 || { tail -3 build/eco/eco_hold.log; exit 1; }
 	$(OPENROAD) flow/eco_check.tcl > build/eco/eco_check.log 2>&1 || { tail -3 build/eco/eco_check.log; exit 1; }
 	$(OPENROAD) flow/eco_apply.tcl > build/eco/eco_apply.log 2>&1 || { tail -3 build/eco/eco_apply.log; exit 1; }

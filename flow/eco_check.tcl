@@ -8,7 +8,7 @@ read_lef $hold_eco_lef
 source flow/load.tcl
 read_liberty $hold_eco_lib
 
-foreach path {build/eco/vt_swaps.txt build/eco/hold_swaps.txt} {
+foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt} {
   set list [open $path]
   while {[gets $list line] >= 0} {
     lassign $line name master

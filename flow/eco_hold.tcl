@@ -26,6 +26,7 @@ proc apply_swaps {path} {
   close $list
 }
 apply_swaps build/eco/vt_swaps.txt
+apply_swaps build/eco/clock_swaps.txt
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc

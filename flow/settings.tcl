@@ -142,6 +142,8 @@ set hold_buffer_percent 30
 set hold_eco_lef        $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set hold_eco_lib        $liberty_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 set hold_eco_margin_ps  5
+set clock_slew_limit_ps 60
+set clock_slew_margin_ps 1.5
 
 # ============================================================================
 # Repair scope

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# eco_clock.tcl    Clock pin slew at TT, by RVT flops on slow leaves
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+read_db build/route/$design.odb
+read_lef $hold_eco_lef
+set timing_corner TT
+source flow/load.tcl
+read_liberty [string map {_SS_ _TT_} $hold_eco_lib]
+
+set list [open build/eco/vt_swaps.txt]
+while {[gets $list line] >= 0} {
+  lassign $line name master
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+close $list
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+read_spef build/eco/routed.spef
+
+# ============================================================================
+# Slow leaves
+# ============================================================================
+# An RVT flop's clock pin loads its leaf 3% less than an LVT one. A leaf
+# whose slowest clock pin comes within the margin of the limit gets RVT
+# twins for all of its LVT flops. The hold and check sessions that follow
+# hold those flops' paths to hold at FF and setup at SS.
+proc clock_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set worst [expr {max($worst, [get_property $pin $property])}]
+  }
+  return $worst
+}
+
+set target [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[clock_slew $pin] > $target} {
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+
+set swaps {}
+foreach net_name [dict keys $leaves] {
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+    set cell [get_lib_cells -quiet */$twin]
+    if {$cell eq ""} continue
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $twin
+    replace_cell $inst $cell
+  }
+}
+
+set worst 0.0
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [clock_slew $pin]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $target} {
+    incr over
+  }
+}
+puts [format "eco: %d slow leaves, %d RVT flops, worst clock pin slew %.2f ps, %d pins above %.1f ps" \
+  [dict size $leaves] [expr {[llength $swaps] / 2}] $worst $over $target]
+
+set list [open build/eco/clock_swaps.txt w]
+foreach {name twin} $swaps {
+  puts $list [list $name $twin]
+}
+close $list
