@@ -142,6 +142,14 @@ $(GDS): build/final/gds.sha256
 	  --black-box fakeram_256x128 fakeram7_64x256 \
 	  --out $@ > build/final/stream.log 2>&1 || { tail -3 build/final/stream.log; exit 1; }
 
+# The README's layout picture, drawn from the final DEF
+.PHONY: picture
+picture: $(FINAL)
+	$(PYTHON_EXE) scripts/layout_image.py build/final/$(DESIGN).def runs/route.png \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeram7_64x256.lef
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -68,6 +68,31 @@ foreach lib [concat $cell_libs $macro_libs [list $driver_lib]] {
 
 read_db $database
 source flow/load.tcl
+
+# The ECO's RVT flops
+set rvt_flops [string map [list _SS_ _${corner}_] $hold_eco_lib]
+if {![file exists $rvt_flops]} {
+  error "no Liberty view $rvt_flops for corner $corner"
+}
+read_liberty $rvt_flops
+
+# A cell without a timing view drops out of the clock network unseen
+set unmapped {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$signals > 0 && [get_lib_cells -quiet */[$master getName]] eq ""} {
+    dict set unmapped [$master getName] 1
+  }
+}
+if {[dict size $unmapped] > 0} {
+  error "no timing view for [join [dict keys $unmapped] {, }]"
+}
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
@@ -334,7 +359,7 @@ set report [list \
   "Figures of $design at $corner" \
   "" \
   [format "%-12s %s" Database $database] \
-  [format "%-12s %s" Liberty "$corner views of the flow's LVT and SLVT families"] \
+  [format "%-12s %s" Liberty "$corner views of the flow's LVT, SLVT and RVT families"] \
   [format "%-12s %s" Macros "[join [lmap lib $macro_libs {file tail $lib}] {, }], one view at every corner"] \
   [format "%-12s %s" Parasitics $parasitics] \
   [format "%-12s %s" Clocks "propagated, functional mode, late arrival of each sink's active edge"] \
