@@ -78,7 +78,7 @@ build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
 	$(stamp)
-build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl $(SETTINGS) $(SDC) FORCE
+build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl flow/eco_swaps.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/final/inputs.sha256: $(ECO) flow/finish.tcl flow/views.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)

@@ -8,17 +8,9 @@ read_lef $hold_eco_lef
 source flow/load.tcl
 read_liberty $hold_eco_lib
 
+source flow/eco_swaps.tcl
 foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt} {
-  set list [open $path]
-  while {[gets $list line] >= 0} {
-    lassign $line name master
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  close $list
+  apply_swaps $path
 }
 
 set ::clock_tree_built 1

@@ -9,16 +9,8 @@ set timing_corner TT
 source flow/load.tcl
 read_liberty [string map {_SS_ _TT_} $hold_eco_lib]
 
-set list [open build/eco/vt_swaps.txt]
-while {[gets $list line] >= 0} {
-  lassign $line name master
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $master]
-}
-close $list
+source flow/eco_swaps.tcl
+apply_swaps build/eco/vt_swaps.txt
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc

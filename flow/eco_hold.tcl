@@ -12,19 +12,8 @@ read_liberty [string map {_SS_ _FF_} $hold_eco_lib]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Setup and slew swaps of the first ECO session
-proc apply_swaps {path} {
-  set list [open $path]
-  while {[gets $list line] >= 0} {
-    lassign $line name master
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  close $list
-}
+# Setup, slew and clock swaps of the sessions before
+source flow/eco_swaps.tcl
 apply_swaps build/eco/vt_swaps.txt
 apply_swaps build/eco/clock_swaps.txt
 
