@@ -15,7 +15,9 @@ placement. Run 6 is on the 300 x 200 um trial outline, and runs 7 to 12 on
 the fixed outline of 283.5 x 189 um. Hold is at FF. Sign-off rows give the
 sign-off command's own figures, with cells and area from its placement
 check. Run 11 stopped in global routing. Run 12 is the ECO's own figure, before a
-final stage that crashed.
+final stage that crashed. Runs 13 to 15 are the second pass's stages, run
+16 its sign-off before the hold, slew and clock-slew swaps of the ECO, and
+run 17 its sign-off after them.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -32,4 +34,9 @@ final stage that crashed.
 10  659a749   sign-off     -35.3     -766         -9.3       0     0    8     103,796   26,448       04_first_full_pass
 11  ba3a039   placement    -13.2     -172                               8     98,848    26,072       04_first_full_pass
 12  69f9b10   ECO          +40.0     0                                 8                            04_first_full_pass
+13  7c540a4   placement    -13.2     -174                               8     98,938    26,086       05_second_pass
+14  7c540a4   clock tree   +1.4      0            +7.7                  8               27,752       05_second_pass
+15  7c540a4   glob. route  -8.4      -286                    0          8               27,771       05_second_pass
+16  2ded672   sign-off     +0.5      0            -15.2      0     0    8     114,768   27,555       05_second_pass
+17  9617cfe   sign-off     +0.5      0            +0.3       0     0    8     114,768   27,555       05_second_pass
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
