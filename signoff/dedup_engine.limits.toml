@@ -100,3 +100,10 @@ load_ff   = 10
 [[goal]]
 figure = "bench_merge_records_per_cycle"
 min    = 0.9
+
+# Outline fixed at RTL freeze: a 283.5 x 189.0 um die, 3:2, sized for 52%
+# utilization of cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+min    = 53581.0
+max    = 53582.0
