@@ -32,6 +32,17 @@ foreach lib $macro_libs {
 yosys read_slang --top $design -G MERGE_WAYS=$merge_ways {*}[lsort [glob rtl/*.sv]]
 yosys hierarchy -check -top $design
 
+# Register arrays are mapped to flops before synthesis proper, one flop
+# per word and bit as the RTL declares them. The memory passes of synth would
+# otherwise merge words and read registers, and the flops would no longer
+# carry the names of the RTL's registers.
+yosys proc
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys memory_collect
+yosys memory_map
+
 yosys synth -top $design -flatten -noabc
 yosys opt_clean -purge
 
