@@ -57,7 +57,7 @@ set entry_y [expr {$die_height - $trunk_inset}]
 set east_length  [expr {abs($centre_x - $entry_x)}]
 set south_length [expr {abs($entry_y - $centre_y)}]
 set trunk_length [expr {$east_length + $south_length}]
-set stages [expr {max(2, int(ceil($trunk_length / $trunk_step)) + 1)}]
+set stages [expr {max(1, int(ceil($trunk_length / $trunk_step)))}]
 puts [format "cts: sinks' centre (%.1f, %.1f) um, trunk %.1f um with %d buffers" \
   $centre_x $centre_y $trunk_length $stages]
 
@@ -68,12 +68,14 @@ foreach pin $sinks {
   $pin connect $tap_net
 }
 
-# The first buffer sits by the port and the last at the centre
+# The first buffer sits by the port. The last drives the tap net over the
+# final step to the centre, where the tree's root buffer stands, since one
+# more trunk buffer there only added a stage to every sink.
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set input_net $clock_net
 set trunk_nets [list $clock_net]
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set along [expr {$stage * $trunk_length / ($stages - 1)}]
+  set along [expr {$stage * $trunk_length / $stages}]
   if {$along <= $east_length} {
     set x [expr {$entry_x + ($centre_x > $entry_x ? 1 : -1) * $along}]
     set y $entry_y
@@ -126,13 +128,8 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ============================================================================
-# SRAM clock pins on the register tree
+# Leaves on their nearest branch
 # ============================================================================
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer of the core tree. The SRAM clock then
-# passes as many buffers as a flop's, and its 25 fF pin does not load a leaf
-# net: hung on the leaf itself, as in the first full pass, it slowed the
-# clock edge of the leaf's flops past the 60 ps limit at TT.
 proc tree_leaves {net} {
   set leaves {}
   set drives_sink 0
@@ -155,6 +152,53 @@ set leaves [tree_leaves $tap_net]
 if {[llength $leaves] == 0} {
   error "no leaf buffer found below clk_tap"
 }
+
+# Next to the macros the tree builder hangs some leaf buffers on a branch
+# 70 to 85 um away, and the long net makes them the latest of the tree. A
+# leaf further than the leaf reach from its branch buffer moves to a buffer
+# of the same level within the reach, whose arrival the tree has balanced
+# with its own branch, as long as that buffer keeps a modest fanout.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set reach [expr {round($tree_leaf_reach * $units)}]
+set branches {}
+foreach leaf $leaves {
+  dict set branches [[[[$leaf findITerm A] getNet] getFirstOutput] getInst] 1
+}
+set branches [dict keys $branches]
+set moved 0
+foreach leaf $leaves {
+  set input [$leaf findITerm A]
+  set parent [[[$input getNet] getFirstOutput] getInst]
+  if {[distance $leaf $parent] <= $reach} continue
+  set best $parent
+  foreach branch $branches {
+    if {[distance $leaf $branch] < [distance $leaf $best]
+        && [llength [[[$branch findITerm Y] getNet] getITerms]] <= $tree_branch_fanout} {
+      set best $branch
+    }
+  }
+  if {$best eq $parent || [distance $leaf $best] > $reach} continue
+  puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$parent getName] \
+    [expr {double([distance $leaf $parent]) / $units}] [$best getName] \
+    [expr {double([distance $leaf $best]) / $units}]]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  incr moved
+}
+puts "cts: $moved leaves moved to a nearer branch"
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer of the core tree. The SRAM clock then
+# passes as many buffers as a flop's, and its 25 fF pin does not load a leaf
+# net: hung on the leaf itself, as in the first full pass, it slowed the
+# clock edge of the leaf's flops past the 60 ps limit at TT.
 set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
 if {$sram_master eq "NULL"} {
   error "no cell $sram_clock_buffer"
@@ -203,6 +247,198 @@ global_connect
 detailed_placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+# Placement stitched the chains by location, so a shift hop often ran
+# between two leaves of the tree, and the hold margin had to cover the
+# leaves' skew on every such hop. The chains are now stitched again leaf by
+# leaf: the flops of one leaf follow each other, and a hop crosses leaves
+# only where a chain moves on to its next leaf. Chains keep lengths within
+# one flop of each other, so a leaf may be split between two chains.
+proc pin_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set driver [$clock getFirstOutput]
+  set leaf [expr {$driver eq "NULL" ? [$clock getName] : [[$driver getInst] getName]}]
+  dict lappend groups $leaf $inst
+}
+
+# Leaves in order of their centre's x, then each leaf's flops by y
+set ordered {}
+dict for {leaf members} $groups {
+  set sum_x 0
+  foreach inst $members {
+    incr sum_x [lindex [pin_xy $inst] 0]
+  }
+  lappend ordered [list $leaf [expr {$sum_x / [llength $members]}]]
+}
+set flops {}
+foreach entry [lsort -integer -index 1 $ordered] {
+  set members {}
+  foreach inst [dict get $groups [lindex $entry 0]] {
+    lappend members [list $inst {*}[pin_xy $inst]]
+  }
+  foreach member [lsort -integer -index 2 $members] {
+    lappend flops [list {*}$member [lindex $entry 0]]
+  }
+}
+set total [llength $flops]
+
+# Each chain goes down the west half of its leaves and up the east half, so
+# it starts and ends near its ports on the north edge. Inside a leaf the
+# flops follow the nearest neighbour.
+proc leaf_path {members x y} {
+  set path {}
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend path [lindex $member 0]
+    lassign [lrange $member 1 2] x y
+  }
+  return [list $path $x $y]
+}
+
+# Chain ends as placement left them: the net behind the scan_in port's
+# buffers, and the first buffer ahead of the scan_out port
+proc chain_head {port} {
+  set net [$port getNet]
+  while {1} {
+    set next ""
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        return $net
+      }
+      if {[$pin isInputSignal]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      error "no scan flop behind [$port getName]"
+    }
+    set net $next
+  }
+}
+proc chain_tail {port} {
+  set tail $port
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "nothing drives [$port getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $tail
+    }
+    set tail [$inst findITerm A]
+    set net [$tail getNet]
+  }
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend heads [chain_head [$block findBTerm [string map {[ \\[ ] \\]} "scan_in\[$chain\]"]]]
+  lappend tails [chain_tail [$block findBTerm [string map {[ \\[ ] \\]} "scan_out\[$chain\]"]]]
+}
+
+set hops_across 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set members [lrange $flops $first $last]
+
+  set leaf_groups {}
+  foreach member $members {
+    dict lappend leaf_groups [lindex $member 3] $member
+  }
+  set sum_x 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+  }
+  set middle_x [expr {$sum_x / [llength $members]}]
+  set down {}
+  set up {}
+  dict for {leaf group} $leaf_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set entry [list $leaf [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    if {[lindex $entry 1] < $middle_x} {
+      lappend down $entry
+    } else {
+      lappend up $entry
+    }
+  }
+
+  set net [lindex $heads $chain]
+  set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+  lassign [list [$box xMin] [$box yMax]] x y
+  foreach entry [concat [lsort -integer -decreasing -index 2 $down] [lsort -integer -index 2 $up]] {
+    lassign [leaf_path [dict get $leaf_groups [lindex $entry 0]] $x $y] path x y
+    foreach inst $path {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    incr hops_across
+  }
+  incr hops_across -1
+
+  set tail [lindex $tails $chain]
+  $tail disconnect
+  $tail connect $net
+}
+
+# Buffers that repair had put into the old hops may now drive nothing
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match clk* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [llength [$inst getITerms]] > 4} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "scan: $removed buffers left without load were removed"
+puts "scan: $total flops in $scan_chains chains over [dict size $groups] leaves, $hops_across hops between leaves"
+
+# ============================================================================
 # Repair after the tree
 # ============================================================================
 # The port budgets now count from the measured clock arrival
@@ -213,7 +449,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > /dev/null
-repair_timing -setup -skip_pin_swap -max_passes $setup_passes
+repair_timing -setup -skip_pin_swap -max_passes $setup_passes -setup_margin $setup_margin_ps
 
 detailed_placement
 optimize_mirroring

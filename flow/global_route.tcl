@@ -52,12 +52,22 @@ report_worst_slack -min
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -skip_pin_swap -max_passes $setup_passes
-detailed_placement
-global_route -end_incremental -congestion_report_file build/route/reports/congestion_incremental.rpt
-global_connect
+# Legalizing the repair's buffers and routing them again moved the worst
+# path by 87 ps in one round (-3 ps in repair, -91 ps after the incremental
+# route), so a second round repairs on the routes of the first.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_um
+  repair_timing -setup -skip_pin_swap -max_passes $setup_passes -setup_margin $setup_margin_ps
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/route/reports/congestion_incremental_$round.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  puts "route: after repair round $round"
+  report_worst_slack -max
+  report_tns
+}
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
 repair_antennas

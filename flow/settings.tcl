@@ -104,6 +104,14 @@ set route_iterations 64
 # routing, where repair had met it on estimates
 set repair_slew_margin  20
 set repair_cap_margin   20
+# The second pass left one scan flop (SDFHx1) driving four pins over 100 um
+# of wire, 336 ps at SS after routing, 60 um to the furthest. Repair on
+# global-route parasitics buffers any net longer than the bound.
+set repair_max_wire_um  80
+# Setup margin at SS for repair after the tree and after global routing. The
+# second pass lost 28 ps from the global route's estimate (-8.4 ps) to the
+# extraction of the routed database (-36.7 ps).
+set setup_margin_ps     15
 # Each implant needs its own fillers, RVT for the hold swaps of the ECO
 set filler_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -128,11 +136,14 @@ set tree_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 set tree_cluster_size   30
 set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set tree_cluster_diameter 60
+set tree_leaf_reach     40.0
+set tree_branch_fanout  12
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
-# missed it by 9 ps after routing on scan inputs, so the margin covers the
-# 17 ps seen between the two
-set hold_margin_ps      20
+# missed it by 9 ps after routing, on scan hops between two clock leaves.
+# With the chains stitched leaf by leaf such hops are few, and the margin
+# covers the estimate's error on paths inside one leaf.
+set hold_margin_ps      10
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 

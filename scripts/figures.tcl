@@ -297,6 +297,20 @@ foreach name {clk clk_ctl} {
     [expr {[dict exists $timer_skew $name] ? [dict get $timer_skew $name] : "not reported"}]
 }
 
+# Clock arrival at the capture register less that at the launch register,
+# over every setup path between the two clocks
+foreach {from to} {clk clk_ctl clk_ctl clk} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+              -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength $ends] == 0} {
+    error "no path from $from to $to"
+  }
+  set differences [lsort -real [lmap end $ends { expr {1e12 * [$end clk_skew]} }]]
+  show "$from to $to paths" [llength $ends]
+  show "$from to $to capture less launch arrival, min..max (ps)" \
+    [format "%.1f..%.1f" [lindex $differences 0] [lindex $differences end]]
+}
+
 # ============================================================================
 # Vt mix and area
 # ============================================================================
