@@ -107,6 +107,16 @@ stream from the base of the other run buffer. Way w of group g reads run
 ``8 * g + w``. A way with no run in a short last group presents an
 end-of-run item at once.
 
+Each way owns a ring of 32 lines in the leaf banks, and each beat of a run
+read fills one line. A way may request a burst only when it has a run left and
+at least 4 free lines. The lines of a burst are reserved when it is requested
+and become free again as the way's head queue reads them out of the banks. Run reads are granted round
+robin. After a read for way w, the next read goes to the first way in the
+order w + 1, ..., 7, 0, ..., w that may request a burst. Each pass starts the
+order at way 0 with all rings free, so the first reads of a pass are for ways
+0, 1, 2 and onward, one for each way with a run, before any way reads a second
+time.
+
 The merge tree has 7 merge nodes in three levels. Every node compares the two
 items at the heads of its children, moves the smaller into its own two-entry
 output buffer and pops that child in the same cycle. Each head is a register,
@@ -503,3 +513,102 @@ functions exist only at that drive (``AOI222xp33``, ``OAI222xp33``,
 ``A2O1A1Ixp33`` and others), so the ECO replaces each of those by an
 equivalent of allowed cells before legalization and timing repair, and swaps
 the rest to the smallest allowed drive of the same function.
+
+11. Verification
+================
+
+11.1 Top-level testbench
+------------------------
+
+The top-level testbench drives every port of ``dedup_engine``. It checks every
+run and candidate list written to DRAM, every merge command and every counter
+against the records of its case and the reference model's results. It is run twelve
+times, each run with its own test and seed, and every run must end on BENCH
+PASS. Bench runs are named by their ``+test`` argument.
+
+On the AXI4 read channel the testbench checks the round robin order of run
+reads (section 2.4) at every AR transfer with an ARID below 0x20. A way that
+is still owed a read in the pass and has read at most 28 beats in it has at
+least 4 free lines, however many lines it has freed since, so a read for
+another way that passes over it in the order is an error.
+
+11.2 Mutants left alive
+-----------------------
+
+The sign-off inserts single faults (mutants) into the RTL and requires the
+top-level testbench to catch most of them. With the round robin check the
+testbench catches 27 of the 30 mutants drawn over all modules and 17 of the 20
+drawn in control logic. The unit benches that the sign-off also runs
+(``axi_manager_tb`` and ``leaf_reader_tb``) instantiate their modules from
+the unmutated RTL, so they cannot catch a mutant. The following table gives
+the outcome for each mutant that the testbench did not catch before the
+round robin check, by its number in the sign-off draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 63
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 32
+     - In ``leaf_fetch``, bit 2 of ``rotate`` stuck at 0 in the compare for
+       way 1 of the round robin
+     - Caught. After a read for way 3 the next read goes to way 1 while
+       ways 4 to 7 wait, so reads run 0, 1, 2, 3, 1, 2, 3. The round robin
+       check fails in 9 of the 12 runs. In ``sizes``, ``notify`` and
+       ``clear`` each way reads one burst per pass, and the fault changes
+       nothing there.
+   * - 16
+     - In ``dedup_engine``, the duplicate detector's output ready follows
+       the run writer whatever the write source
+     - No port differs after reset. Outside the last pass the detector has
+       no input, and its output and spare registers are empty, because the
+       last pass ends only when both are and a core reset clears them. With
+       both empty and no input, its output ready changes no register.
+   * - 20
+     - In ``leaf_reader``, the core reset no longer clears the count of
+       lines that way 7 has still to release
+     - No port differs after reset. A count left by the reset drains as
+       line release reports, which only raise way 7's free lines in
+       ``leaf_fetch`` while no pass is running. The next pass start sets
+       both the count and the free lines before any read is requested.
+   * - 93
+     - In ``axi_manager``, the verify AR skid register never becomes valid
+     - No port differs after reset. The verify unit offers at most two
+       reads back to back, the first only after every earlier read has
+       returned its data, so the second read always finds the AR head
+       register moving on and the skid register stays empty. Only the
+       unit bench of ``axi_manager`` fills it.
+   * - 107
+     - In ``verify_unit``, ``other_page`` loads the pair of the current list
+       slot in every cycle, not only in PICK
+     - No port differs after reset. The slot and the list beat change only
+       when a pair settles and when a list beat is taken, both outside the
+       span from PICK to the settling of the pair. ``other_page`` is read
+       only within that span, for the other page's read address and for
+       the command, so it holds the value of PICK wherever it is used.
+   * - 102
+     - In ``verify_unit``, every state but OTHER sets ``r_ready`` as FIRST
+       does
+     - Only timing differs. Verify read data can arrive only in LIST,
+       FIRST and OTHER. In LIST the candidate list beat is now taken one
+       cycle after it is offered rather than at once, so verify runs one
+       cycle later per list beat. The specification sets no rate for
+       verify and states the dirty page rule against the lookup and the
+       transfer, not against a cycle.
+   * - 24
+     - In ``leaf_reader``, way 3 no longer uses a word in the cycle it
+       returns for the front slot
+     - Only timing differs. Way 3 loads the same word into its head
+       register one cycle later, and merge order is set by the record
+       values alone. The workload's lowest pass rate moves from 0.9798 to
+       0.9818 records per cycle, above the target of section 3.4.
+
+For mutants 16, 20, 93 and 107 the port traces (every AR, R last, AW, B,
+record, command and notification transfer with its cycle) of all 12 runs are
+identical to those of the unmutated RTL. For mutants 24 and 102 the same
+transfers occur in the same order, and only their cycles move, in every run
+but ``resets`` (seed 2 for mutant 24, both seeds for mutant 102). There the
+resets are timed in cycles and land at another point of the shifted epoch,
+and those runs pass as well.

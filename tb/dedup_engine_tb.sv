@@ -873,6 +873,11 @@ module dedup_engine_tb;
   bit     formation_seen;
   bit     last_pass_checked;
 
+  // Run reads of the pass, per way
+  int     fetch_owed  [32];
+  int     fetch_beats [32];
+  int     fetch_last;
+
   // Read bursts in flight, in the order the model answers them
   int     read_tag   [$];
   int     read_beats [$];
@@ -1073,6 +1078,18 @@ module dedup_engine_tb;
     pass_run_length = run_length_of(pass_count);
     pass_runs       = ceil_div(epoch_records, pass_run_length);
     pass_is_last    = pass_runs <= ways;
+    for (int way = 0; way < ways; way++) begin
+      fetch_owed[way]  = 0;
+      fetch_beats[way] = 0;
+    end
+    for (int run = 0; run < pass_runs; run++) begin
+      int length;
+      length = epoch_records - run * pass_run_length;
+      if (length > pass_run_length)
+        length = pass_run_length;
+      fetch_owed[run % ways] += ceil_div(length, 32);
+    end
+    fetch_last = ways - 1;
     expected_source = (pass_count % 2 == 1) ? 0 : 1;
     if (source != expected_source)
       fail($sformatf("pass %0d reads %s, expected %s", pass_count, region_name(source), region_name(expected_source)));
@@ -1081,6 +1098,26 @@ module dedup_engine_tb;
     pass_first_ar = cycle;
     pass_last_b   = -1;
     in_pass       = 1;
+  endfunction
+
+  // Round robin from way 0. A way's free lines are at least its ring less the
+  // beats it has read in the pass, however many lines it has freed since, so
+  // a way still owed a read and within that bound is never passed over.
+  function automatic void check_fetch_order(int way, int beats);
+    int ring_lines;
+    if (way >= ways)
+      return;
+    ring_lines = 256 / ways;
+    for (int other = (fetch_last + 1) % ways; other != way; other = (other + 1) % ways)
+      if (fetch_owed[other] > 0 && ring_lines - fetch_beats[other] >= 4)
+        fail($sformatf("read for way %0d passes over way %0d, which has a run left and at least %0d free lines",
+                       way, other, ring_lines - fetch_beats[other]));
+    if (fetch_owed[way] == 0)
+      fail($sformatf("way %0d reads past the end of its runs in pass %0d", way, pass_count));
+    else
+      fetch_owed[way]--;
+    fetch_beats[way] += beats;
+    fetch_last = way;
   endfunction
 
   function automatic void check_leaf_read(logic [5:0] id, logic [39:0] address, logic [7:0] length);
@@ -1120,6 +1157,7 @@ module dedup_engine_tb;
       fail($sformatf("leaf read beats %0d..%0d cross the end of run %0d (record %0d)", first_beat, last_beat, run, run_end));
     if (id != {1'b0, 5'(run % ways)})
       fail($sformatf("leaf read of run %0d carries ARID %h, expected way %0d", run, id, run % ways));
+    check_fetch_order(int'(id[4:0]), int'(length) + 1);
   endfunction
 
   function automatic int check_verify_read(logic [5:0] id, logic [39:0] address, logic [7:0] length);
