@@ -226,6 +226,11 @@ early-global: $(GLOBAL)
 
 ci: model-tests unit function ci-flow early-global
 
+# ============================================================================
+# Kit update, ECO and hand-off
+# ============================================================================
+include $(sort $(wildcard mk/*.mk))
+
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/cts build/route build/eco build/final
 
