@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# kit_eco_final.tcl    Fill and final database after the kit ECO
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/kit_eco_common.tcl
+
+read_db $kit_eco_dir/route/$design.odb
+source flow/kit_eco_load.tcl
+
+# ============================================================================
+# Vt swaps of the trim stage
+# ============================================================================
+# Twins share every pin shape, so each swap keeps the routed wires
+set block [ord::get_db_block]
+set db [ord::get_db]
+set swaps 0
+set list [open $kit_eco_dir/trim/swaps.txt]
+while {[gets $list line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "kit_eco: cannot swap $name to $master_name"
+  }
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} old_stem
+  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} new_stem
+  if {$old_stem ne $new_stem} {
+    error "kit_eco: $name from [[$inst getMaster] getName] to $master_name is no Vt swap"
+  }
+  if {![$inst swapMaster $master]} {
+    error "kit_eco: swap of $name to $master_name refused"
+  }
+  incr swaps
+}
+close $list
+puts "kit_eco: $swaps Vt swaps of the trim stage applied"
+check_timing_views
+
+set left [banned_instances]
+if {[llength $left] > 0} {
+  error "kit_eco: [llength $left] banned instances, first [[lindex $left 0] getName]"
+}
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  error "kit_eco: [llength $unrouted] nets without wires, first [lindex $unrouted 0]"
+}
+check_slvt_share
+
+# ============================================================================
+# Fill
+# ============================================================================
+# The ECO stages took the fill out, and every empty site gets it back
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Net names
+# ============================================================================
+# As in the frozen final stage. A net named like an instance reads back from
+# SPEF as that instance's pins, and ports split by synthesis get their bus
+# names back. On the frozen database both loops find nothing, and only nets
+# that the ECO made can need them.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "kit_eco: net $name renamed ${name}_net"
+  }
+}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string first "\\\[" $name] < 0} continue
+  set plain [string map {\\[ [ \\] ]} $name]
+  set net [$term getNet]
+  $term rename $plain
+  if {$net ne "NULL" && [$net getName] eq $name} {
+    $net rename $plain
+  }
+}
+
+# ============================================================================
+# Final database
+# ============================================================================
+# The timer's copy of the ports goes stale with the renames, so the other
+# views come from this database in a session of their own
+file mkdir $kit_eco_dir/final
+write_db $kit_eco_dir/final/$design.odb

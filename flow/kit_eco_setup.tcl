@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# kit_eco_setup.tcl    Setup, slew and capacitance repair at SS
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/kit_eco_common.tcl
+set start [clock seconds]
+
+read_db $kit_eco_dir/clock/$design.odb
+source flow/kit_eco_load.tcl
+check_timing_views
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+relax_scan_enable
+set_propagated_clock [all_clocks]
+read_parasitics $kit_eco_dir/cells/updated.spef
+set figures_before [timing_figures]
+report_tns
+
+# ============================================================================
+# Repair
+# ============================================================================
+start_edits
+set before [snapshot]
+
+# Design repair keeps a smaller margin than in the flow, because most nets
+# carry extracted parasitics here. Buffer removal merges the global routes of
+# two nets, and a route read back from the routed guides need not end on the
+# buffer's pin, which stops the router (GRT-0703), so buffers stay.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $setup_passes \
+  -skip_buffer_removal -skip_last_gasp
+set figures_estimated [timing_figures]
+report_tns
+set slvt [check_slvt_share]
+
+# ============================================================================
+# Placement and guides of the changes
+# ============================================================================
+legalize $before
+set touched [close_edits $before]
+set changes [change_counts $before]
+file mkdir $kit_eco_dir/setup
+write_db $kit_eco_dir/setup/$design.odb
+
+stage_report $kit_eco_dir/reports/setup.rpt "Setup, slew and capacitance at SS, flow constraints" [concat \
+  [prefixed before_ $figures_before] \
+  [prefixed estimated_ $figures_estimated] \
+  $changes \
+  [list nets_touched $touched slvt_share_pct [format %.2f $slvt] minutes [expr {([clock seconds] - $start) / 60}]]]
