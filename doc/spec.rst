@@ -436,16 +436,47 @@ power alone. The block's supply pins are its M9 straps. Static drop is at most
 =============
 
 The clock enters at the north-west corner. A trunk of placed SLVT buffers
-(``BUFx16f``) runs east below the north edge and then south to the centre of
-the clock sinks, with one buffer by the pin, one at the centre and at most
-120 um between them. Its nets are routed on M6 (east) and M7 (south) under a
-rule of double width and spacing. The tree builder takes over at the centre,
-with SLVT buffers and leaves of at most 30 sinks within 60 um. The control
-clock gets its own tree behind the clock gate. SRAM clock pins are held off
-the clock while the tree is built. Each SRAM then gets a leaf buffer of its
-own (``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the
+(``BUFx16f``) runs east below the north edge and then south towards the
+centre of the clock sinks, one buffer for every 120 um of its length, the
+first by the pin. The last trunk buffer drives the tap net over the final
+stretch to the tree's root buffer at the centre. The trunk's nets are routed
+on M6 (east) and M7 (south) under a rule of double width and spacing. The
+tree builder takes over at the centre, with SLVT buffers and leaves of at
+most 30 sinks within 60 um. The control clock gets its own tree behind the
+clock gate.
+
+After the tree is built, a leaf buffer more than 40 um from its branch buffer
+moves to a branch of the same level within 40 um whose fanout stays at most
+12. A leaf with no such branch gets a branch buffer of its own (``BUFx12f``)
+halfway from the level above, which splits the long wire and leaves its
+driver no other load. A leaf whose sinks span more than 40 um (half-perimeter)
+gets ``BUFx12f`` in place of ``BUFx8``. SRAM clock pins are held off the
+clock while the tree is built. Each SRAM then gets a leaf buffer of its own
+(``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the
 nearest leaf buffer of the register tree. The SRAM clock so passes as many
 buffers as a register's, and its 25 fF pin loads no register leaf.
+
+The following table gives the delay budget at SS from the ``clk`` port to a
+register's clock pin. The measured column is the latest arrival along one
+typical path on global-route parasitics in the third pass, whose trunk was
+built to these rules.
+
+=================================  ============  ============  ==============================
+Part                               Budget (ps)   Measured      Sets
+=================================  ============  ============  ==============================
+Port and trunk, 220 um, 2 stages   115           109           trunk step 120 um, BUFx16f
+Root and six tree levels           185           178           cluster size and diameter
+Leaf wire, leaf buffer, sink wire  50            49            leaf reach 40 um, wide leaves
+Total                              350           336
+=================================  ============  ============  ==============================
+
+A 110 um stretch of trunk costs about 24 ps of wire and 24 to 29 ps of
+buffer, so a third trunk buffer at the centre only added a stage. Each tree
+level costs 20 to 23 ps of buffer and 1 to 9 ps of wire. A BUFx8 leaf with 30
+sinks takes about 38 ps and keeps the clock pin slew at TT under 60 ps up to
+about 13 fF of leaf wire, which 30 sinks within a 40 um half-perimeter stay
+under. A leaf 80 um from its branch costs 40 to 60 ps more than a leaf beside
+it, so the reach is 40 um.
 
 Insertion delay is the latest arrival of the active clock edge at a register
 or SRAM clock pin, counted from the ``clk`` port with the 5% late derate, and
@@ -485,7 +516,10 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 =======
 
 Every functional register except the reset synchronizers is scanned, in 16
-chains stitched by placement. Chains invert through the kit's scan flop,
+chains stitched by placement and stitched again leaf by leaf once the clock
+tree is built, so that a shift hop crosses between two clock leaves only
+where a chain moves on to its next leaf. Chain lengths differ by at most one
+flop. Chains invert through the kit's scan flop,
 which has only QN. The ``shift`` mode holds ``scan_en`` at 1. The flow's own
 constraints leave ``scan_en`` free, so that repair sees the hold paths of
 both modes through the clock gate. Setup paths from ``scan_en`` are left out

@@ -169,7 +169,9 @@ foreach leaf $leaves {
   dict set branches [[[[$leaf findITerm A] getNet] getFirstOutput] getInst] 1
 }
 set branches [dict keys $branches]
+set branch_master [[ord::get_db] findMaster $tree_root_buffer]
 set moved 0
+set added 0
 foreach leaf $leaves {
   set input [$leaf findITerm A]
   set parent [[[$input getNet] getFirstOutput] getInst]
@@ -181,15 +183,51 @@ foreach leaf $leaves {
       set best $branch
     }
   }
-  if {$best eq $parent || [distance $leaf $best] > $reach} continue
-  puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$parent getName] \
-    [expr {double([distance $leaf $parent]) / $units}] [$best getName] \
-    [expr {double([distance $leaf $best]) / $units}]]
+  if {$best ne $parent && [distance $leaf $best] <= $reach} {
+    puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$parent getName] \
+      [expr {double([distance $leaf $parent]) / $units}] [$best getName] \
+      [expr {double([distance $leaf $best]) / $units}]]
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    incr moved
+    continue
+  }
+
+  # No branch lies within reach. The leaf gets a branch buffer of its own
+  # halfway from the branch's parent, in the place of its branch, so the
+  # long wire is split in two and its driver carries no other leaf.
+  set grand [[[[$parent findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$grand getLocation] gx gy
+  lassign [$leaf getLocation] lx ly
+  set branch [odb::dbInst_create $block $branch_master clkbuf_reach_$added]
+  $branch setLocation [expr {($gx + $lx) / 2}] [expr {($gy + $ly) / 2}]
+  $branch setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkbuf_reach_${added}_net]
+  $net setSigType CLOCK
+  [$branch findITerm A] connect [[$grand findITerm Y] getNet]
+  [$branch findITerm Y] connect $net
   $input disconnect
-  $input connect [[$best findITerm Y] getNet]
-  incr moved
+  $input connect $net
+  puts [format "cts: %s from %s (%.1f um) on %s, halfway from %s" [$leaf getName] [$parent getName] \
+    [expr {double([distance $leaf $parent]) / $units}] [$branch getName] [$grand getName]]
+  incr added
 }
-puts "cts: $moved leaves moved to a nearer branch"
+puts "cts: $moved leaves moved to a nearer branch, $added given a branch of their own"
+
+# A leaf whose sinks spread wide drives more wire than its buffer can turn
+# within the clock pin slew limit at TT (82 ps at 18 fF of wire in the third
+# pass), so such a leaf gets the stronger buffer.
+set strong [[ord::get_db] findMaster $tree_wide_leaf_buffer]
+set widened 0
+foreach leaf $leaves {
+  set box [[[$leaf findITerm Y] getNet] getTermBBox]
+  set span [expr {double([$box dx] + [$box dy]) / $units}]
+  if {$span > $tree_wide_leaf_span && [[$leaf getMaster] getName] ne $tree_wide_leaf_buffer} {
+    $leaf swapMaster $strong
+    incr widened
+  }
+}
+puts "cts: $widened wide leaves on $tree_wide_leaf_buffer"
 
 # ============================================================================
 # SRAM clock pins on the register tree

@@ -57,7 +57,7 @@ report_worst_slack -min
 # route), so a second round repairs on the routes of the first.
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin \
     -max_wire_length $repair_max_wire_um
   repair_timing -setup -skip_pin_swap -max_passes $setup_passes -setup_margin $setup_margin_ps
   detailed_placement

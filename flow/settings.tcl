@@ -108,6 +108,10 @@ set repair_cap_margin   20
 # of wire, 336 ps at SS after routing, 60 um to the furthest. Repair on
 # global-route parasitics buffers any net longer than the bound.
 set repair_max_wire_um  80
+# On the same scan flop's net in the third pass, the global route gave
+# 255 ps and extraction 347 ps at SS, so repair on global routes keeps a
+# wider slew margin.
+set route_slew_margin   30
 # Setup margin at SS for repair after the tree and after global routing. The
 # second pass lost 28 ps from the global route's estimate (-8.4 ps) to the
 # extraction of the routed database (-36.7 ps).
@@ -138,6 +142,11 @@ set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set tree_cluster_diameter 60
 set tree_leaf_reach     40.0
 set tree_branch_fanout  12
+# A BUFx8 leaf met the 60 ps clock pin slew at TT with up to about 13 fF of
+# leaf wire. Sinks spread over more than 40 um (half-perimeter) asked for
+# 13 to 18 fF in the third pass.
+set tree_wide_leaf_span   40.0
+set tree_wide_leaf_buffer BUFx12f_ASAP7_75t_SL
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
 # missed it by 9 ps after routing, on scan hops between two clock leaves.
