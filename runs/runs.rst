@@ -17,7 +17,10 @@ sign-off command's own figures, with cells and area from its placement
 check. Run 11 stopped in global routing. Run 12 is the ECO's own figure, before a
 final stage that crashed. Runs 13 to 15 are the second pass's stages, run
 16 its sign-off before the hold, slew and clock-slew swaps of the ECO, and
-run 17 its sign-off after them.
+run 17 its sign-off after them. Runs 18 to 21 are the third pass, whose
+extracted routed database (run 21) still missed clock pin slew, slew and
+insertion delay, and runs 22 and 23 the fourth pass, stopped after global
+routing.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -39,4 +42,10 @@ run 17 its sign-off after them.
 15  7c540a4   glob. route  -8.4      -286                    0          8               27,771       05_second_pass
 16  2ded672   sign-off     +0.5      0            -15.2      0     0    8     114,768   27,555       05_second_pass
 17  9617cfe   sign-off     +0.5      0            +0.3       0     0    8     114,768   27,555       05_second_pass
+18  2c555da   placement    -18.9     -105                               8     97,940    25,619       06_closure_passes
+19  2c555da   clock tree   +16.3     0            +6.8                  8               26,017       06_closure_passes
+20  2c555da   glob. route  +3.4      0                       0          8               26,382       06_closure_passes
+21  2c555da   ECO          +0.6      0            +2.6                  8                            06_closure_passes
+22  7ae4dfc   clock tree                          +6.5                  8               26,114       06_closure_passes
+23  7ae4dfc   glob. route  +0.8      0                       0          8               26,478       06_closure_passes
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

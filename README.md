@@ -11,59 +11,74 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-**Status: routed to GDS, ECO applied and through a full sign-off run, which
-ends in SIGNOFF OPEN (26 checks pass, `rtl` and `electrical` are open). The
-design is not signed off.** The RTL is frozen at commit `a3ff0b4` (no RTL
-change since), and the outline is fixed at 283.5 x 189 um.
-Every figure below comes from the second pass, recorded in
-`runs/05_second_pass.rst`: synthesis to detailed routing ran with the flow of
-commit `7c540a4`, the ECO and the final stages with that of commit `7a778fd`,
-the sign-off run of record at commit `9617cfe` and the own checks on the
-same database. The flow's scripts for synthesis to detailed routing are the
-same in these commits, and the later ones change no result.
+**Status: not signed off.** The sign-off run of record is still the second
+pass's (SIGNOFF OPEN, 26 checks pass, `rtl` and `electrical` open), on a
+database that the committed flow no longer rebuilds. The RTL is frozen at
+commit `a3ff0b4` (no RTL change since), and the outline is fixed at
+283.5 x 189 um, which the locked limits now hold as a goal.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | bench `workload`, RTL |
-| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | `signoff` bench, gatesim |
-| Coverage, lines and branches | 90% | 100%, 100% | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff` mutants |
-| Synthesized cells | planned 50,000, corrected to 100,000 | 99,642 | `signoff` size |
-| Setup at SS | met | +0.47 ps, both modes, every corner | `signoff` slack |
-| Hold at FF | met | +0.27 ps, both modes, every corner | `signoff` slack |
-| Slew | 320 ps (Liberty) | 5 pins over at SS, worst 335.7 ps | `signoff` electrical |
-| Clock pin slew, TT | 60 ps | 59.95 ps | `signoff` clocks |
-| Insertion delay | 350 ps `clk`, 420 ps `clk_ctl`, every corner | SS 371.3 ps (miss), 309.8 ps; TT 303.9, 247.1; FF 269.6, 214.3 | `scripts/figures.sh` |
-| Skew | 80 ps, every corner | SS 77.7, 31.3 ps; TT 71.2, 27.1; FF 68.6, 24.9 | `scripts/figures.sh` |
-| SLVT share | at most 25% of cells | 0.91% (and 62 RVT cells from the ECO) | `scripts/figures.sh` |
-| Outline | 3:2 at 52% at RTL freeze | 283.5 x 189 um, 53.9% after routing | `scripts/figures.sh` |
-| Routing | no violation, M1 to M7 | 0 router, 0 DRC markers, LVS pass | `signoff` routing, drc, lvs |
-| Static IR drop | 3% per rail | 1.89%, static, supplies at the M9 pins | `signoff` ir |
-| Scan chains | 16, every functional flop | 16 of 1,107 or 1,108 flops, all shift | `scripts/scan_shift.py` |
-| No unknown control output after reset | every valid, ready, ctl_phase | pass | `scripts/reset_check.py` |
+Since that run the flow was changed at each cause that the run showed
+(`runs/06_closure_passes.rst`): synthesis maps register arrays word by word,
+so flops keep the RTL's names and the RTL comparison passes on the placed
+database; the trunk ends one stage shorter; chains are stitched by clock
+leaf, which cut hold cells from 14,989 to 2,516; setup repair keeps a 15 ps
+margin, which left the third pass's routed database at +0.6 ps with no setup
+swap. That pass still missed clock pin slew, slew and insertion delay; the
+fourth pass, with a fix for each, was stopped after global routing. The
+kit-update ECO, its sign-off configuration and the hand-off views are
+written and were run on the second pass's database.
 
-Closed: the specification, reference model, RTL (frozen), testbench with full
-coverage, mutants, constraints by mode, the flow from synthesis to GDS with
-its own checks, setup and hold in both modes at every corner, clock pin
-slew, power and IR drop, equivalence, crossings, routing, DRC and LVS, and
-the outline.
+The table below gives the second pass's figures (synthesis to detailed
+routing with the flow of commit `7c540a4`, ECO and final stages with that of
+`7a778fd`, sign-off at `9617cfe`), with the third pass's extracted figures
+beside them where it measured them (flow of commit `2c555da`).
 
-Open, each with its cause in `runs/05_second_pass.rst`:
+| Target | Specification | Second pass (run 17) | Third pass (run 21) | Source |
+|---|---|---|---|---|
+| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | 0.9798 (RTL unchanged) | bench `workload`, RTL |
+| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | not run | `signoff` bench, gatesim |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.4%, 99.0% with the new check | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | 90.0%, 85% | `signoff` mutants |
+| RTL comparison | pass | 5,374 registers mispaired | pass on the placed database | `signoff` rtl |
+| Synthesized cells | planned 50,000, corrected to 100,000 | 99,642 | 97,940 | `signoff` size, synthesis |
+| Setup at SS | met | +0.47 ps, both modes, every corner | +0.64 ps, func, flow's extraction | `signoff` slack, ECO stage |
+| Hold at FF | met | +0.27 ps, both modes, every corner | +2.55 ps after 34 swaps, flow's extraction | `signoff` slack, ECO stage |
+| Slew | 320 ps (Liberty) | 5 pins over at SS, worst 335.7 ps | 6 pins over at SS, worst 352.5 ps | `signoff` electrical, ECO stage |
+| Clock pin slew, TT | 60 ps | 59.95 ps | 81.6 ps (miss) | `signoff` clocks, ECO stage |
+| Insertion delay `clk` | 350 ps, every corner | SS 371.3 (miss), TT 303.9, FF 269.6 ps | SS 371.4 (miss), TT 308.4, FF 277.2 ps | `scripts/figures.sh` |
+| Insertion delay `clk_ctl` | 420 ps, every corner | SS 309.8, TT 247.1, FF 214.3 ps | SS 242.0, TT 191.4, FF 165.2 ps | `scripts/figures.sh` |
+| Skew `clk` | 80 ps, every corner | SS 77.7, TT 71.2, FF 68.6 ps | SS 85.1 (miss), TT 79.7, FF 78.9 ps | `scripts/figures.sh` |
+| Hold cells | well below 3,866 | 14,989 | 2,516 | hold stage |
+| SLVT share | at most 25% of cells | 0.91% | not run on a final database | `scripts/figures.sh` |
+| Outline | 3:2 at 52% at RTL freeze | 283.5 x 189 um, 53.9% after routing | same outline, 51% at global route | `scripts/figures.sh` |
+| Routing | no violation, M1 to M7 | 0 router, 0 DRC markers, LVS pass | 0 router violations | `signoff` routing, drc, lvs |
+| Static IR drop | 3% per rail | 1.89%, static, supplies at the M9 pins | not run | `signoff` ir |
+| Scan chains | 16, every functional flop | 16, all shift | not run | `scripts/scan_shift.py` |
+| No unknown control output after reset | every valid, ready, ctl_phase | pass | pass (RTL unchanged) | `scripts/reset_check.py` |
 
-* Insertion delay at SS is 371.3 ps against 350 ps (own figures script). The
-  tree builder hung one leaf (`clkbuf_leaf_516`) at the far end of a 68 um
-  net from its parent buffer, which costs it about 60 ps. The same leaf gave
-  the hold misses that the ECO closed. It needs a new tree.
-* Slew at SS exceeds 320 ps on 5 pins of one net, driven by the scan flop
-  `fetch_r_data[478]_reg`, whose SLVT twin is already the strongest cell of
-  its layout. It needs a buffer and a new route.
-* The sign-off RTL comparison pairs 5,374 registers of merged register
-  arrays with the wrong partner, because synthesis names their flops after
-  words that it merged differently from the RTL's reading. The final netlist
-  is proved equal to the synthesized one and passes the bench on both
-  netlists, so this is a naming fault, but the comparison is not passed.
+Open, each with its figure in `signoff/pending` and its cause in
+`runs/06_closure_passes.rst`:
 
-The ECO for the kit update and the hand-off views are not started.
+* No sign-off run of the current flow. The fourth pass, which carries the
+  fixes for the three misses below, stopped after global routing.
+* Clock pin slew at TT (81.6 ps on two wide leaves), slew at SS (352.5 ps on
+  one scan flop's net) and `clk` insertion delay and skew at SS (371.4 and
+  85.1 ps, from one leaf far from every branch), all on the third pass.
+* The rule that gives a far leaf its own branch buffer loads the level above
+  with long wires and barely moved the placement estimate (519.2 against
+  528.6 ps); the far-leaf problem needs a tree whose branch points follow the
+  sinks around the macros.
+* The kit-update ECO (`make kit-eco`) met every target on the updated
+  extraction when run on the second pass's final database (setup +3.05 ps at
+  SS, hold +4.99 ps at FF, clock pin slew 53.0 ps at TT, 0 banned cells
+  found, 1,627 nets rerouted with 0 violations, `build/kit_eco/reports`),
+  but has not been signed off, and must be run again on the database that
+  the frozen design signs off with.
+* The hand-off views (`make handoff`) built and read back on the second
+  pass's database only. Release 1.0 is not made.
+* Six mutants survive. Four change no port behaviour after reset and two
+  change only timing that the specification leaves free (section 11 of the
+  specification).
 
 ## Required tools
 
@@ -91,7 +106,17 @@ placement. It takes about 25 minutes on 4 threads.
 whole sign-off (about 45 minutes) and then the project's own checks: `make
 scan-shift`, `make reset-check` and `make figures`. `make record` runs the
 sign-off with `--record`, which rewrites `runs/signoff.csv`, and `make
-picture` draws `runs/route.png` from the final DEF.
+picture` draws `runs/route.png` from the final DEF. `make signoff` does not
+yet build the kit-update ECO or sign it off.
+
+The kit update and hand-off have targets of their own: `make kit` writes the
+updated views under `build/kit` and `make kit-check` holds them to the
+release (`make kit-test` shows the check failing on broken copies, and is
+not part of `make ci`), `make kit-eco` runs the ECO on the final database,
+`signoff run signoff/dedup_engine_eco.toml` signs it off, `make handoff`
+writes and reads back the views of both databases, and `make pictures` and
+`make grid-check` draw the placement by unit and the congestion map and
+check the power grid's vias.
 
 ## Layout
 
