@@ -21,8 +21,10 @@ file mkdir $kit_eco_dir/reports
 # ============================================================================
 # Settings
 # ============================================================================
-# The margins cover the gap between global-route estimates on the nets that
-# an edit touches and their extraction after detailed routing
+# The margins cover part of the gap between the estimates on the nets that
+# an edit touches and their extraction after routing. In the first run setup
+# came out 20 ps worse after routing than estimated, which the trim stage
+# takes up by Vt swaps on the routed wires.
 set eco_setup_margin_ps  5
 set eco_hold_margin_ps   5
 set eco_slew_margin      10
@@ -306,7 +308,8 @@ proc read_parasitics {spef} {
   return $estimated
 }
 
-# Markers left in the router's report
+# Markers left in the router's report. The router writes an empty report
+# when it leaves none, and a report that holds no marker line is not read.
 proc drc_count {path} {
   if {![file exists $path]} {
     error "kit_eco: no router report $path"
@@ -314,11 +317,14 @@ proc drc_count {path} {
   set count 0
   set report [open $path]
   while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
+    if {[regexp -nocase {violation type} $line]} {
       incr count
     }
   }
   close $report
+  if {$count == 0 && [file size $path] > 0} {
+    error "kit_eco: no marker read from the router report $path"
+  }
   return $count
 }
 
