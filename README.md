@@ -71,9 +71,14 @@ Open, each with its figure in `signoff/pending` and its cause in
 * The kit-update ECO (`make kit-eco`) met every target on the updated
   extraction when run on the second pass's final database (setup +3.05 ps at
   SS, hold +4.99 ps at FF, clock pin slew 53.0 ps at TT, 0 banned cells
-  found, 1,627 nets rerouted with 0 violations, `build/kit_eco/reports`),
-  but has not been signed off, and must be run again on the database that
-  the frozen design signs off with.
+  found, 1,627 nets rerouted with 0 violations, `build/kit_eco/reports`).
+  A trial run of `signoff/dedup_engine_eco.toml` on it, not recorded, gave
+  SIGNOFF FAIL with 27 checks passed (frozen, slack 36 of 36, electrical,
+  clocks, routing, drc, lvs and ir among them) and `equiv`, `rtl` and
+  `record` failed: the synthesized netlist it compares against is now the
+  new synthesis, which that database does not descend from, and
+  `runs/signoff.csv` holds no ECO row. The ECO must be run again on the database that the
+  frozen design signs off with.
 * The hand-off views (`make handoff`) built and read back on the second
   pass's database only. Release 1.0 is not made.
 * Six mutants survive. Four change no port behaviour after reset and two
