@@ -167,20 +167,43 @@ early: $(PLACED)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The full run and the project's own checks, from a clean checkout to GDS.
-# Each own check writes its log under build/ and fails on anything it cannot
-# read or run.
-.PHONY: signoff signoff-run record reset-check scan-shift figures
+# The full run and the project's own checks, from a clean checkout: the
+# frozen design to GDS, then side by side its sign-off and own checks and
+# the kit-update ECO from its final database, the ECO's sign-off and own
+# checks, and the hand-off views of both. Each own check writes its log
+# under build/ and fails on anything it cannot read or run. A failed step
+# does not stop the others (make -k), and the target fails if any step did.
+# SIGNOFF_FLAGS=--record records both sign-offs in runs/signoff.csv; a lock
+# keeps the two from writing it at once.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
+KIT_ECO_JOBS  ?= 4
+SIGNOFF_STEPS := signoff-run scan-shift reset-check figures \
+                 signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all handoff
+
+.PHONY: signoff signoff-steps signoff-frozen signoff-eco signoff-run signoff-eco-run record \
+        reset-check scan-shift scan-shift-eco figures figures-eco kit-eco-reports-all
 signoff: gds
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	$(MAKE) --no-print-directory scan-shift || failed=1; \
-	$(MAKE) --no-print-directory reset-check || failed=1; \
-	$(MAKE) --no-print-directory figures || failed=1; \
-	exit $$failed
+	@if $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_STEPS); then \
+	  echo "make signoff: every step passed"; else echo "make signoff: a step failed"; exit 1; fi
+
+# The frozen design's steps alone, and the ECO's
+signoff-frozen: gds
+	$(MAKE) --no-print-directory -k signoff-run scan-shift reset-check figures
+signoff-eco: $(KIT_ECO_GDS)
+	$(MAKE) --no-print-directory -k signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all
+
+# The ECO's reports are single-threaded sessions, run side by side
+kit-eco-reports-all: $(KIT_ECO_GDS)
+	$(MAKE) --no-print-directory -j$(KIT_ECO_JOBS) kit-eco-reports
 
 signoff-run: $(GDS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	@mkdir -p build
+	flock build/record.lock $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco-run: $(KIT_ECO_GDS)
+	@mkdir -p build
+	flock build/record.lock $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 record: $(GDS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --record
@@ -191,10 +214,18 @@ reset-check:
 scan-shift: $(FINAL)
 	python3 scripts/scan_shift.py $(FINAL)
 
+scan-shift-eco: $(KIT_ECO_FINAL)
+	python3 scripts/scan_shift.py $(KIT_ECO_FINAL) --work build/scan_shift/kit_eco
+
 # Insertion delay, skew, SLVT share, utilization and outline, one corner a
-# session, on the extracted parasitics of the final layout
+# session, on the extracted parasitics of the final layout; for the ECO on
+# the updated kit's views and extraction
 figures: $(FINAL)
 	FIGURES_SPEF=build/final/$(DESIGN).spef scripts/figures.sh $(FINAL)
+
+figures-eco: $(KIT_ECO_FINAL)
+	FIGURES_DIR=build/figures_eco FIGURES_KIT=build/kit/lib FIGURES_SPEF=$(KIT_ECO)/final/$(DESIGN).spef \
+	  scripts/figures.sh $(KIT_ECO_FINAL)
 
 # ============================================================================
 # Tests

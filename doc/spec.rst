@@ -447,9 +447,13 @@ clock gate.
 
 After the tree is built, a leaf buffer more than 40 um from its branch buffer
 moves to a branch of the same level within 40 um whose fanout stays at most
-12. A leaf with no such branch gets a branch buffer of its own (``BUFx12f``)
-halfway from the level above, which splits the long wire and leaves its
-driver no other load. A leaf whose sinks span more than 40 um (half-perimeter)
+12. The far leaves left over, which the tree builder hangs 40 to 120 um from
+their branch where the macros leave it no tap near them, are grouped: the
+leaves of one branch within 40 um of the furthest form a group, and each
+group gets a branch buffer of its own (``BUFx12f``) at its centre, driven
+from the nearest buffer of the branch's parent level. The group so keeps the
+tree's depth, its long wire carries a single load from a balanced buffer,
+and its leaf nets stay short. A leaf whose sinks span more than 40 um (half-perimeter)
 gets ``BUFx12f`` in place of ``BUFx8``. SRAM clock pins are held off the
 clock while the tree is built. Each SRAM then gets a leaf buffer of its own
 (``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the

@@ -154,7 +154,7 @@ if {[llength $leaves] == 0} {
 }
 
 # Next to the macros the tree builder hangs some leaf buffers on a branch
-# 70 to 85 um away, and the long net makes them the latest of the tree. A
+# 40 to 120 um away, and the long net makes them the latest of the tree. A
 # leaf further than the leaf reach from its branch buffer moves to a buffer
 # of the same level within the reach, whose arrival the tree has balanced
 # with its own branch, as long as that buffer keeps a modest fanout.
@@ -171,7 +171,7 @@ foreach leaf $leaves {
 set branches [dict keys $branches]
 set branch_master [[ord::get_db] findMaster $tree_root_buffer]
 set moved 0
-set added 0
+set far {}
 foreach leaf $leaves {
   set input [$leaf findITerm A]
   set parent [[[$input getNet] getFirstOutput] getInst]
@@ -192,27 +192,82 @@ foreach leaf $leaves {
     incr moved
     continue
   }
-
-  # No branch lies within reach. The leaf gets a branch buffer of its own
-  # halfway from the branch's parent, in the place of its branch, so the
-  # long wire is split in two and its driver carries no other leaf.
-  set grand [[[[$parent findITerm A] getNet] getFirstOutput] getInst]
-  lassign [$grand getLocation] gx gy
-  lassign [$leaf getLocation] lx ly
-  set branch [odb::dbInst_create $block $branch_master clkbuf_reach_$added]
-  $branch setLocation [expr {($gx + $lx) / 2}] [expr {($gy + $ly) / 2}]
-  $branch setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clkbuf_reach_${added}_net]
-  $net setSigType CLOCK
-  [$branch findITerm A] connect [[$grand findITerm Y] getNet]
-  [$branch findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  puts [format "cts: %s from %s (%.1f um) on %s, halfway from %s" [$leaf getName] [$parent getName] \
-    [expr {double([distance $leaf $parent]) / $units}] [$branch getName] [$grand getName]]
-  incr added
+  dict lappend far $parent $leaf
 }
-puts "cts: $moved leaves moved to a nearer branch, $added given a branch of their own"
+
+# No branch lies within reach of the rest. Where the macros leave no tap
+# of the tree near a group of sinks, the tree builder hangs the group's
+# leaves on a branch 60 to 120 um away, and that one branch buffer then
+# drives the whole span (121 um and 11 leaves in the third pass, whose
+# sinks came 100 to 116 ps after the branch, against 50 ps on a near
+# branch). The far leaves of one branch are grouped by the leaf reach, and
+# each group gets a branch buffer of its own at its centre. The group keeps
+# the tree's depth, its long wire carries one load, and its leaf nets stay
+# short. Driven from the branch's own parent, the group of the third pass
+# came 93 um from it and still 25 ps late on estimates; driven from one
+# level higher, the long wires slowed that level's other branches by 20 ps.
+set levels_above {}
+foreach branch $branches {
+  dict set levels_above [[[[$branch findITerm A] getNet] getFirstOutput] getInst] 1
+}
+set levels_above [dict keys $levels_above]
+set added 0
+dict for {parent group} $far {
+  set grand [[[[$parent findITerm A] getNet] getFirstOutput] getInst]
+  while {[llength $group] > 0} {
+    # The seed is the leaf furthest from the branch; its group is every
+    # far leaf of the branch within the reach of it
+    set seed [lindex $group 0]
+    foreach leaf $group {
+      if {[distance $leaf $parent] > [distance $seed $parent]} {
+        set seed $leaf
+      }
+    }
+    set members {}
+    set rest {}
+    foreach leaf $group {
+      if {[distance $leaf $seed] <= $reach} {
+        lappend members $leaf
+      } else {
+        lappend rest $leaf
+      }
+    }
+    set group $rest
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $members {
+      lassign [$leaf getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set branch [odb::dbInst_create $block $branch_master clkbuf_group_$added]
+    $branch setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $branch setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkbuf_group_${added}_net]
+    $net setSigType CLOCK
+    # The driver is the nearest buffer of the parent's level, which the tree
+    # builder has balanced with the parent, so the group keeps the depth
+    # and arrival of its old branch but has the shortest wire to it
+    set driver $grand
+    foreach candidate $levels_above {
+      if {[distance $branch $candidate] < [distance $branch $driver]} {
+        set driver $candidate
+      }
+    }
+    [$branch findITerm A] connect [[$driver findITerm Y] getNet]
+    [$branch findITerm Y] connect $net
+    foreach leaf $members {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+    }
+    puts [format "cts: %d leaves from %s (%.1f um from the furthest) on %s, driven from %s (%.1f um)" \
+      $count [$parent getName] [expr {double([distance $seed $parent]) / $units}] [$branch getName] \
+      [$driver getName] [expr {double([distance $branch $driver]) / $units}]]
+    incr added
+  }
+}
+puts "cts: $moved leaves moved to a nearer branch, $added groups of far leaves given a branch of their own"
 
 # A leaf whose sinks spread wide drives more wire than its buffer can turn
 # within the clock pin slew limit at TT (82 ps at 18 fF of wire in the third

@@ -60,6 +60,24 @@ file delete $out_dir/$corner.txt
 # The SRAM macros have a single typical view, read at every corner.
 set cell_libs  [lmap lib $cell_libs { string map [list _SS_ _${corner}_] $lib }]
 set driver_lib [string map [list _SS_ _${corner}_] $driver_lib]
+set rvt_flops  [string map [list _SS_ _${corner}_] $hold_eco_lib]
+
+# FIGURES_KIT names a folder of cell views that stands in for the kit's, by
+# file name: the updated kit of the ECO, whose views lack the banned cells
+set views "the flow's"
+if {[info exists ::env(FIGURES_KIT)] && $::env(FIGURES_KIT) ne ""} {
+  set kit_dir $::env(FIGURES_KIT)
+  if {![file isdirectory $kit_dir]} {
+    error "FIGURES_KIT $kit_dir is no folder"
+  }
+  proc kit_view {lib} {
+    return [file join $::kit_dir [regsub {\.gz$} [file tail $lib] ""]]
+  }
+  set cell_libs  [lmap lib $cell_libs { kit_view $lib }]
+  set driver_lib [kit_view $driver_lib]
+  set rvt_flops  [kit_view $rvt_flops]
+  set views "$kit_dir's"
+}
 foreach lib [concat $cell_libs $macro_libs [list $driver_lib]] {
   if {![file exists $lib]} {
     error "no Liberty view $lib for corner $corner"
@@ -70,7 +88,6 @@ read_db $database
 source flow/load.tcl
 
 # The ECO's RVT flops
-set rvt_flops [string map [list _SS_ _${corner}_] $hold_eco_lib]
 if {![file exists $rvt_flops]} {
   error "no Liberty view $rvt_flops for corner $corner"
 }
@@ -373,7 +390,7 @@ set report [list \
   "Figures of $design at $corner" \
   "" \
   [format "%-12s %s" Database $database] \
-  [format "%-12s %s" Liberty "$corner views of the flow's LVT, SLVT and RVT families"] \
+  [format "%-12s %s" Liberty "$corner views of $views LVT, SLVT and RVT families"] \
   [format "%-12s %s" Macros "[join [lmap lib $macro_libs {file tail $lib}] {, }], one view at every corner"] \
   [format "%-12s %s" Parasitics $parasitics] \
   [format "%-12s %s" Clocks "propagated, functional mode, late arrival of each sink's active edge"] \
