@@ -165,6 +165,13 @@ early: $(PLACED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED)
 
 # ============================================================================
+# Kit update, ECO and hand-off
+# ============================================================================
+# Included ahead of the sign-off targets, whose prerequisites name the ECO's
+# files
+include $(sort $(wildcard mk/*.mk))
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # The full run and the project's own checks, from a clean checkout: the
@@ -257,10 +264,6 @@ early-global: $(GLOBAL)
 
 ci: model-tests unit function ci-flow early-global
 
-# ============================================================================
-# Kit update, ECO and hand-off
-# ============================================================================
-include $(sort $(wildcard mk/*.mk))
 
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/cts build/route build/eco build/final

@@ -516,6 +516,29 @@ others          north     ``clk``        500 / 500 ps
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 
+Repair works on estimates, and each margin below covers what the estimate
+was measured to miss against the extraction of the routed layout, in the
+passes named in the table of runs:
+
+=============  =======================  ====================================  ==========
+Figure         Repair on                Measured loss to extraction           Margin
+=============  =======================  ====================================  ==========
+Setup at SS    placement after the      second pass: -8.4 to -36.7 ps, one    15 ps
+               tree, global routes      jump of the incremental route, which
+                                        a second repair round now removes;
+                                        third pass: +3.4 to +0.6 ps
+Hold at FF     placement after the      third pass: +6.8 to -6.7 ps, on       10 ps, then
+               tree                     paths inside one clock leaf           5 ps on RVT
+                                                                              swaps
+Slew at SS     placement, global        third pass: 255 to 347 ps (36%) on    20%, 30%
+               routes                   one weak driver's net                 on routes
+=============  =======================  ====================================  ==========
+
+After routing, hold misses are mended by swapping delay cells, buffers and
+scan flops to their RVT twins, which share the layout, so no wire changes;
+the swap keeps 5 ps at FF on the extraction itself, where no estimate is
+left to cover.
+
 9. Test
 =======
 

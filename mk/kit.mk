@@ -17,6 +17,9 @@ build/kit/inputs.sha256: scripts/kit_update.py $(KIT_INPUTS) FORCE
 $(KIT_VIEWS): build/kit/inputs.sha256
 	$(PYTHON_EXE) scripts/kit_update.py --out build/kit
 
+# Each view that a stage names comes with the manifest
+build/kit/rcx_patterns.rules $(foreach vt,R L SL,build/kit/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef): $(KIT_VIEWS) ;
+
 kit-check: $(KIT_VIEWS)
 	$(PYTHON_EXE) scripts/check_kit_update.py --views build/kit
 
