@@ -269,6 +269,19 @@ dict for {parent group} $far {
 }
 puts "cts: $moved leaves moved to a nearer branch, $added groups of far leaves given a branch of their own"
 
+# A branch whose leaves all moved away drives nothing but toggles with the
+# clock: it goes, with its net
+set idle 0
+foreach branch $branches {
+  set net [[$branch findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+  [$branch findITerm A] disconnect
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $net
+  incr idle
+}
+puts "cts: $idle branch buffers left without a leaf removed"
+
 # A leaf whose sinks spread wide drives more wire than its buffer can turn
 # within the clock pin slew limit at TT (82 ps at 18 fF of wire in the third
 # pass), so such a leaf gets the stronger buffer.
@@ -433,6 +446,19 @@ proc chain_tail {port} {
   set tail $port
   set net [$port getNet]
   while {1} {
+    # A net that also feeds logic belongs to the function as well: the chain
+    # is cut here, or the new tail flop would drive that logic too. The clean
+    # run of the release found 59 registers so rewired through repair buffers
+    # that served both the last flop's loads and the scan output.
+    set loads [llength [$net getBTerms]]
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $tail
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "nothing drives [$port getName]"

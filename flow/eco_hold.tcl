@@ -34,7 +34,7 @@ report_worst_slack -min
 # SS.
 proc twin {inst} {
   set master [get_property $inst ref_name]
-  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+  if {![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
     return ""
   }
   return [get_lib_cells -quiet */$twin]
