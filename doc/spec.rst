@@ -453,7 +453,9 @@ leaves of one branch within 40 um of the furthest form a group, and each
 group gets a branch buffer of its own (``BUFx12f``) at its centre, driven
 from the nearest buffer of the branch's parent level. The group so keeps the
 tree's depth, its long wire carries a single load from a balanced buffer,
-and its leaf nets stay short. A leaf whose sinks span more than 40 um (half-perimeter)
+and its leaf nets stay short. A branch buffer left without a leaf is removed. A leaf whose sinks span more
+than 80 um, on either clock, is split in two along its longer side, each half
+on a leaf buffer at its centre fed like the first. A leaf whose sinks span more than 40 um (half-perimeter)
 gets ``BUFx12f`` in place of ``BUFx8``. SRAM clock pins are held off the
 clock while the tree is built. Each SRAM then gets a leaf buffer of its own
 (``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the
@@ -546,7 +548,9 @@ Every functional register except the reset synchronizers is scanned, in 16
 chains stitched by placement and stitched again leaf by leaf once the clock
 tree is built, so that a shift hop crosses between two clock leaves only
 where a chain moves on to its next leaf. Chain lengths differ by at most one
-flop. Chains invert through the kit's scan flop,
+flop. A chain's tail is joined to its ``scan_out`` port at the first net on
+the way back from the port that feeds nothing else, so that no buffer that
+also serves the function moves to the new tail flop. Chains invert through the kit's scan flop,
 which has only QN. The ``shift`` mode holds ``scan_en`` at 1. The flow's own
 constraints leave ``scan_en`` free, so that repair sees the hold paths of
 both modes through the clock gate. Setup paths from ``scan_en`` are left out

@@ -130,6 +130,10 @@ clock_tree_synthesis \
 # ============================================================================
 # Leaves on their nearest branch
 # ============================================================================
+proc pin_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc tree_leaves {net} {
   set leaves {}
   set drives_sink 0
@@ -282,12 +286,57 @@ foreach branch $branches {
 }
 puts "cts: $idle branch buffers left without a leaf removed"
 
+# A leaf whose sinks spread over more than twice the wide span is split in
+# two along its longer side, each half on a leaf buffer at its centre fed
+# like the first. The control clock's tree had one leaf of 26 sinks over
+# 93 um, which missed the clock pin slew at TT by 1.4 ps and, at the kit
+# update's capacitance, by 5.2 ps on the strongest buffer.
+set gate_leaves [tree_leaves $gate_net]
+set split_leaves {}
+foreach leaf [concat $leaves $gate_leaves] {
+  set net [[$leaf findITerm Y] getNet]
+  set box [$net getTermBBox]
+  if {double([$box dx] + [$box dy]) / $units <= 2 * $tree_wide_leaf_span} continue
+  set index [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lappend sinks [list $pin [lindex [pin_centre [$pin getInst]] $index]]
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set twin [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_[llength $split_leaves]]
+  set twin_net [odb::dbNet_create $block clkbuf_split_[llength $split_leaves]_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach entry [lrange $sinks $half end] {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $twin_net
+  }
+  foreach buffer [list $leaf $twin] part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      lassign [pin_centre [[lindex $entry 0] getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "cts: %s split, %.1f um of sinks, %d of %d sinks on %s" [$leaf getName] \
+    [expr {double([$box dx] + [$box dy]) / $units}] [expr {[llength $sinks] - $half}] [llength $sinks] [$twin getName]]
+  lappend split_leaves $twin
+}
+set leaves [concat $leaves $split_leaves]
+
 # A leaf whose sinks spread wide drives more wire than its buffer can turn
 # within the clock pin slew limit at TT (82 ps at 18 fF of wire in the third
 # pass), so such a leaf gets the stronger buffer.
 set strong [[ord::get_db] findMaster $tree_wide_leaf_buffer]
 set widened 0
-foreach leaf $leaves {
+foreach leaf [concat $leaves $gate_leaves] {
   set box [[[$leaf findITerm Y] getNet] getTermBBox]
   set span [expr {double([$box dx] + [$box dy]) / $units}]
   if {$span > $tree_wide_leaf_span && [[$leaf getMaster] getName] ne $tree_wide_leaf_buffer} {
