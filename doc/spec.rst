@@ -528,10 +528,13 @@ Figure         Repair on                Measured loss to extraction           Ma
 Setup at SS    placement after the      second pass: -8.4 to -36.7 ps, one    15 ps
                tree, global routes      jump of the incremental route, which
                                         a second repair round now removes;
-                                        third pass: +3.4 to +0.6 ps
+                                        third pass: +3.4 to +0.6 ps; fourth
+                                        pass: +0.8 to -31.9 ps; run 26:
+                                        +4.9 to +10.5 ps
 Hold at FF     placement after the      third pass: +6.8 to -6.7 ps, on       10 ps, then
-               tree                     paths inside one clock leaf           5 ps on RVT
-                                                                              swaps
+               tree                     paths inside one clock leaf; fourth   5 ps on RVT
+                                        pass: +6.5 to -7.8 ps; run 26: +7.6   swaps
+                                        to -3.6 ps, on ``rec_`` input paths
 Slew at SS     placement, global        third pass: 255 to 347 ps (36%) on    20%, 30%
                routes                   one weak driver's net                 on routes
 =============  =======================  ====================================  ==========

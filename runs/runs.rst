@@ -20,7 +20,8 @@ final stage that crashed. Runs 13 to 15 are the second pass's stages, run
 run 17 its sign-off after them. Runs 18 to 21 are the third pass, whose
 extracted routed database (run 21) still missed clock pin slew, slew and
 insertion delay, and runs 22 and 23 the fourth pass, stopped after global
-routing.
+routing. Runs 24 to 26 are run A, the first clean-checkout run of ``make
+signoff``.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -36,7 +37,7 @@ routing.
 9   8bcec3a   glob. route  -25.5     -474                    0          8               26,665       04_first_full_pass
 10  659a749   sign-off     -35.3     -766         -9.3       0     0    8     103,796   26,448       04_first_full_pass
 11  ba3a039   placement    -13.2     -172                               8     98,848    26,072       04_first_full_pass
-12  69f9b10   ECO          +40.0     0                                 8                            04_first_full_pass
+12  69f9b10   ECO          +40.0     0                                  8                            04_first_full_pass
 13  7c540a4   placement    -13.2     -174                               8     98,938    26,086       05_second_pass
 14  7c540a4   clock tree   +1.4      0            +7.7                  8               27,752       05_second_pass
 15  7c540a4   glob. route  -8.4      -286                    0          8               27,771       05_second_pass
@@ -48,4 +49,7 @@ routing.
 21  2c555da   ECO          +0.6      0            +2.6                  8                            06_closure_passes
 22  7ae4dfc   clock tree                          +6.5                  8               26,114       06_closure_passes
 23  7ae4dfc   glob. route  +0.8      0                       0          8               26,478       06_closure_passes
+24  8edf409   clock tree   +17.4     0            +7.6                  8               26,093       07_release
+25  8edf409   glob. route  +4.9      0            +10.7      0          8               26,468       07_release
+26  8edf409   sign-off     +12.2     0            -4.7       0     0    8     102,174   26,252       07_release
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

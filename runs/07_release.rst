@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. 07_release.rst    Clock tree groups and the clean-checkout runs
+.. ----------------------------------------------------------------------------
+
+===================================================
+Run 07: Clock Tree Groups and Clean-Checkout Runs
+===================================================
+
+The third pass's latest clock sinks were traced to one branch of the tree,
+the rule for far leaves was rebuilt and judged on placement estimates, and
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was run from a clean
+checkout: a separate worktree beside the project with an empty build folder
+(run A, commit ``8edf409``). Run A showed five faults of the flow. Each was
+fixed at its cause (commits ``902f222``, ``3f0151a`` and ``c7462fb``), and
+the run was started again in the same worktree at ``c7462fb`` (run C). Its
+synthesis, floorplan, grid, scan and placement stages were reused, since
+their inputs' content had not changed; every later stage ran again. Every
+stage ran at 8 threads. Setup figures are at SS and hold figures at FF.
+
+Clock tree: the far leaves
+==========================
+
+On the third pass's extraction every sink later than 350 ps at SS hung on
+one level-6 branch, ``clkbuf_6_11``, which stands in the channel between
+``u_leaf_bank0`` and ``u_leaf_bank1`` and drove 11 leaves over a 121 um
+span, nine of them in the strip south of the macro row. The branch's output
+came at 255 ps and its sinks 100 to 116 ps later, against 50 ps below a near
+branch:
+
+.. code-block:: text
+
+   leaf                  latest sink (ps)   net into the leaf
+   clkbuf_leaf_526       371.4              fo 11, span 121 um, from clkbuf_6_11 (71.2, 74.2)
+   clkbuf_leaf_530       361.5              fo 11, span 121 um, from clkbuf_6_11
+   clkbuf_leaf_548       334.5              fo 8,  span 102 um, from clkbuf_6_10 (72.8, 72.1)
+
+The tree builder's own tree (same placement) puts no level-6 tap near the
+strip's west half, so even the nearest tap lies up to 65 um from a leaf (49
+leaves over 40 um). Each rule below was tried on that same tree, with the
+latest sink measured on placement estimates at SS (clock wires at M5's RC);
+the third pass's rule read 380.1 ps there against 371.4 ps on its
+extraction.
+
+===========================================================  ==================
+Far leaves of one branch, grouped within 40 um, get a         Latest sink (ps)
+branch buffer at their centre, driven from ...
+===========================================================  ==================
+(third-pass rule: no group, leaves stay on the far branch)    380.1
+the branch's parent                                           355.4
+the level above, where the parent is over 80 um away          366.6
+the branch's parent, grouped by parent rather than branch     358.8
+a buffer of its own beside the branch's parent                358.0
+the branch's parent, with ``BUFx16f`` as the group buffer     356.8
+the nearest buffer of the parent's level                      347.4
+===========================================================  ==================
+
+Driving from one level higher loaded that level with 120 to 130 um wires
+and slowed its other branches by 20 ps. The last rule is the flow's: the
+tree builder balances the buffers of one level, so the nearest of them
+gives the group the depth and arrival of its old branch with the shortest
+wire. It made 12 groups of 1 to 10 leaves, 41 to 75 um from their drivers.
+
+Run A: clean checkout at ``8edf409``
+====================================
+
+From synthesis to GDS took 83 minutes. The tree gave +17.4 ps after setup
+repair, hold repair inserted 3,216 cells (+7.6 ps on estimates), global
+routing ended at +4.9 ps with no TNS and no overflow (26,468 um2), and
+detailed routing ended with 0 violations in 34 minutes. On the extraction
+setup was +10.5 ps with no swap, and hold -3.6 ps, which 24 RVT swaps left
+at -4.4 ps.
+
+The figures script met insertion delay and skew at every corner for the
+first time, and failed one figure:
+
+====  ================  ===========  ================  ===============
+      ``clk`` (ps)      skew (ps)    ``clk_ctl`` (ps)  Failed
+====  ================  ===========  ================  ===============
+SS    339.2             59.1         244.8             4 clock nets without parasitics
+TT    275.8             50.0         194.0             same
+FF    244.7             46.4         167.8             same
+====  ================  ===========  ================  ===============
+
+The sign-off ended in SIGNOFF FAIL with 20 checks passed; ``gatesim``,
+``equiv``, ``power``, ``ir`` and ``slack`` failed, and ``rtl``, ``clocks``
+and ``electrical`` failed on their pending rows. Each failure and its cause:
+
+* ``make`` rules. The sign-off targets named the ECO's files before
+  ``mk/kit_eco.mk`` defined them, so the ECO's sign-off, scan shift and
+  figures ran at once on no database, and the ECO's stages asked for the
+  kit's LEFs and rules, which no rule made. The ECO never started. Fixed in
+  ``902f222``; ``make -n signoff`` from an empty build folder now plans
+  every stage.
+* ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``: 59 registers of
+  ``u_leaf_fetch`` had next states unlike synthesis, and every workload on
+  the final netlist stopped with ``leaf read beats 37..40 cross the end of
+  run 9``. ``signoff run --only equiv`` on each stage's database found the
+  step:
+
+  ==========================================  ============================
+  Database                                    equiv
+  ==========================================  ============================
+  scan insertion, placement                   pass
+  tree builder's output (same placement)      pass (SRAM clock pins held back)
+  far leaves grouped, SRAM clocks connected   pass
+  chains stitched again by clock leaf         59 registers differ
+  ==========================================  ============================
+
+  Walking back from each ``scan_out`` port, the re-stitching took as the
+  chain's tail the input of the first buffer behind the last flop, even
+  where that buffer (a repair buffer such as ``wire20795``) also drove the
+  flop's functional loads, and rewired it to the new tail flop. The tail now
+  stops at the first net with more than one load (``3f0151a``); ``equiv``
+  on the tree stage's database of the fixed flow passed (6 of 6). This
+  fault had been in the flow since the third pass, whose RTL comparison ran
+  on the placed database only.
+* ``slack``: hold at FF missed by 4.7 ps on ``rec_data[59]`` into
+  ``u_record_ingress.skid_record[59]_reg``, through an SLVT hold buffer and
+  the SLVT input buffer, for which the routed hold ECO had no twin; output
+  hold in ``shift`` missed by 1.9 ps on ``s_axil_rdata[27]``. The ECO now
+  swaps SLVT delay cells to their RVT twins too, which differ only in
+  implant (``3f0151a``).
+* ``clocks``: clock pin slew at TT was 61.4 ps on the control clock's leaf
+  6 (26 sinks over 93 um on ``BUFx8``), which the wide-leaf rule never saw,
+  since it looked at the register clock's tree alone. The kit ECO's resizing
+  to ``BUFx16f`` left it at 65.2 ps under the updated capacitance, so the
+  wire sets it. A leaf over 80 um is now split in two (``c7462fb``).
+* Figures: the grouping left four branch buffers without a leaf, whose nets
+  the figures script counted as clock nets without parasitics. They are now
+  removed (``3f0151a``).
+* ``electrical``: 25 pins read up to 370.6 ps at SS, all on one net: the
+  repair buffer ``wire24251`` (``BUFx12f``) at (105, 117) drives 33
+  ``AO32x1`` B1 pins at (119 to 134, 14 to 18) over a 140 um half-perimeter
+  with 25 fF of wire. Repair on global routes keeps an 80 um length bound
+  and a 30% slew margin, yet left this net; why is not found. No change was
+  made for it.
+
+The fourth pass (flow of ``7ae4dfc``, per-leaf reach buffers) was also
+routed and extracted during this run, as a third tree for the record: setup
++0.8 ps at global route read -31.9 ps on extraction and was met by 14 Vt
+swaps; hold missed by 7.8 ps on the same ``rec_data`` paths, which the RVT
+swaps could not mend (-8.6 ps); no pin exceeded the slew limit; clock pin
+slew was 60.9 ps before the clock swaps.

@@ -11,76 +11,55 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The sign-off run of record is still the second
-pass's (SIGNOFF OPEN, 26 checks pass, `rtl` and `electrical` open), on a
-database that the committed flow no longer rebuilds. The RTL is frozen at
-commit `a3ff0b4` (no RTL change since), and the outline is fixed at
-283.5 x 189 um, which the locked limits now hold as a goal.
+**Status: not signed off; release 1.0 is not made.** The run of record is
+still the second pass's (run 17, SIGNOFF OPEN). A clean-checkout run of `make
+signoff` at commit `8edf409` (run A, `runs/07_release.rst`) met the clock
+targets at every corner for the first time, but ended in SIGNOFF FAIL: the
+chains' re-stitching after the tree had rewired 59 registers' logic, and
+four more faults of the flow showed. Each is fixed at its cause, and the run
+was started again from the clock tree at commit `c7462fb` (run C), which had
+not finished when this README was written. The RTL is frozen at commit
+`a3ff0b4`, and the outline is fixed at 283.5 x 189 um, which the locked
+limits hold as a goal.
 
-Since that run the flow was changed at each cause that the run showed
-(`runs/06_closure_passes.rst`): synthesis maps register arrays word by word,
-so flops keep the RTL's names and the RTL comparison passes on the placed
-database; the trunk ends one stage shorter; chains are stitched by clock
-leaf, which cut hold cells from 14,989 to 2,516; setup repair keeps a 15 ps
-margin, which left the third pass's routed database at +0.6 ps with no setup
-swap. That pass still missed clock pin slew, slew and insertion delay; the
-fourth pass, with a fix for each, was stopped after global routing. The
-kit-update ECO, its sign-off configuration and the hand-off views are
-written and were run on the second pass's database.
+The table gives the second pass's sign-off (run 17: flow of `7c540a4` and
+`7a778fd`, sign-off at `9617cfe`) beside run A (every stage at `8edf409`,
+sign-off at `8edf409`). The kit-update ECO has not been run on a database
+of the current flow.
 
-The table below gives the second pass's figures (synthesis to detailed
-routing with the flow of commit `7c540a4`, ECO and final stages with that of
-`7a778fd`, sign-off at `9617cfe`), with the third pass's extracted figures
-beside them where it measured them (flow of commit `2c555da`).
+| Target | Specification | Frozen, run 17 | Frozen, run A (not signed off) | ECO | Source |
+|---|---|---|---|---|---|
+| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | 0.9798 | not run | bench `workload`, RTL |
+| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | 15 of 24, every final-netlist workload fails (re-stitching fault) | not run | `signoff` bench, gatesim |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | not run | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | 90.0%, 85% | not run | `signoff` mutants |
+| RTL comparison, equivalence | pass | 5,374 registers mispaired | 59 registers differ (re-stitching fault) | not run | `signoff` rtl, equiv |
+| Setup at SS | met | +0.47 ps | +12.2 ps | not run | `signoff` slack |
+| Hold at FF | met | +0.27 ps | -4.7 ps (input paths through SLVT buffers) | not run | `signoff` slack |
+| Slew | 320 ps (Liberty) | 5 pins over, 335.7 ps | 25 pins over, 370.6 ps, one net | not run | `signoff` electrical |
+| Clock pin slew, TT | 60 ps | 59.95 ps | 61.4 ps, one control-clock leaf | not run | `signoff` clocks |
+| Insertion delay `clk` | 350 ps, every corner | SS 371.3 (miss), TT 303.9, FF 269.6 ps | SS 339.2, TT 275.8, FF 244.7 ps | not run | `scripts/figures.sh` |
+| Insertion delay `clk_ctl` | 420 ps, every corner | SS 309.8, TT 247.1, FF 214.3 ps | SS 244.8, TT 194.0, FF 167.8 ps | not run | `scripts/figures.sh` |
+| Skew `clk` | 80 ps, every corner | SS 77.7, TT 71.2, FF 68.6 ps | SS 59.1, TT 50.0, FF 46.4 ps | not run | `scripts/figures.sh` |
+| Hold cells | well below 3,866 | 14,989 | 3,216 | not run | hold stage |
+| SLVT share | at most 25% of cells | 0.91% | 1.55% | not run | `scripts/figures.sh` |
+| Outline, utilization | 3:2, 50 to 54% | 283.5 x 189 um, 53.9% | same, 51.3% | not run | `scripts/figures.sh` |
+| Routing, DRC, LVS | no violation | 0, 0, pass | 0, 0, pass | not run | `signoff` routing, drc, lvs |
+| Static IR drop | 3% per rail | 1.89% | not measured (its workload failed) | not run | `signoff` ir |
+| Scan chains | 16, every functional flop | 16, all shift | 16, all shift | not run | `scripts/scan_shift.py` |
+| No unknown control output after reset | every valid, ready, ctl_phase | pass | pass | not run | `scripts/reset_check.py` |
 
-| Target | Specification | Second pass (run 17) | Third pass (run 21) | Source |
-|---|---|---|---|---|
-| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | 0.9798 (RTL unchanged) | bench `workload`, RTL |
-| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | not run | `signoff` bench, gatesim |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.4%, 99.0% with the new check | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | 90.0%, 85% | `signoff` mutants |
-| RTL comparison | pass | 5,374 registers mispaired | pass on the placed database | `signoff` rtl |
-| Synthesized cells | planned 50,000, corrected to 100,000 | 99,642 | 97,940 | `signoff` size, synthesis |
-| Setup at SS | met | +0.47 ps, both modes, every corner | +0.64 ps, func, flow's extraction | `signoff` slack, ECO stage |
-| Hold at FF | met | +0.27 ps, both modes, every corner | +2.55 ps after 34 swaps, flow's extraction | `signoff` slack, ECO stage |
-| Slew | 320 ps (Liberty) | 5 pins over at SS, worst 335.7 ps | 6 pins over at SS, worst 352.5 ps | `signoff` electrical, ECO stage |
-| Clock pin slew, TT | 60 ps | 59.95 ps | 81.6 ps (miss) | `signoff` clocks, ECO stage |
-| Insertion delay `clk` | 350 ps, every corner | SS 371.3 (miss), TT 303.9, FF 269.6 ps | SS 371.4 (miss), TT 308.4, FF 277.2 ps | `scripts/figures.sh` |
-| Insertion delay `clk_ctl` | 420 ps, every corner | SS 309.8, TT 247.1, FF 214.3 ps | SS 242.0, TT 191.4, FF 165.2 ps | `scripts/figures.sh` |
-| Skew `clk` | 80 ps, every corner | SS 77.7, TT 71.2, FF 68.6 ps | SS 85.1 (miss), TT 79.7, FF 78.9 ps | `scripts/figures.sh` |
-| Hold cells | well below 3,866 | 14,989 | 2,516 | hold stage |
-| SLVT share | at most 25% of cells | 0.91% | not run on a final database | `scripts/figures.sh` |
-| Outline | 3:2 at 52% at RTL freeze | 283.5 x 189 um, 53.9% after routing | same outline, 51% at global route | `scripts/figures.sh` |
-| Routing | no violation, M1 to M7 | 0 router, 0 DRC markers, LVS pass | 0 router violations | `signoff` routing, drc, lvs |
-| Static IR drop | 3% per rail | 1.89%, static, supplies at the M9 pins | not run | `signoff` ir |
-| Scan chains | 16, every functional flop | 16, all shift | not run | `scripts/scan_shift.py` |
-| No unknown control output after reset | every valid, ready, ctl_phase | pass | pass (RTL unchanged) | `scripts/reset_check.py` |
+Open, each with its figure in `signoff/pending` or below, and its cause in
+`runs/07_release.rst`:
 
-Open, each with its figure in `signoff/pending` and its cause in
-`runs/06_closure_passes.rst`:
-
-* No sign-off run of the current flow. The fourth pass, which carries the
-  fixes for the three misses below, stopped after global routing.
-* Clock pin slew at TT (81.6 ps on two wide leaves), slew at SS (352.5 ps on
-  one scan flop's net) and `clk` insertion delay and skew at SS (371.4 and
-  85.1 ps, from one leaf far from every branch), all on the third pass.
-* The rule that gives a far leaf its own branch buffer loads the level above
-  with long wires and barely moved the placement estimate (519.2 against
-  528.6 ps); the far-leaf problem needs a tree whose branch points follow the
-  sinks around the macros.
-* The kit-update ECO (`make kit-eco`) met every target on the updated
-  extraction when run on the second pass's final database (setup +3.05 ps at
-  SS, hold +4.99 ps at FF, clock pin slew 53.0 ps at TT, 0 banned cells
-  found, 1,627 nets rerouted with 0 violations, `build/kit_eco/reports`).
-  A trial run of `signoff/dedup_engine_eco.toml` on it, not recorded, gave
-  SIGNOFF FAIL with 27 checks passed (frozen, slack 36 of 36, electrical,
-  clocks, routing, drc, lvs and ir among them) and `equiv`, `rtl` and
-  `record` failed: the synthesized netlist it compares against is now the
-  new synthesis, which that database does not descend from, and
-  `runs/signoff.csv` holds no ECO row. The ECO must be run again on the database that the
-  frozen design signs off with.
-* The hand-off views (`make handoff`) built and read back on the second
-  pass's database only. Release 1.0 is not made.
+* No sign-off of the current flow, and no run of the kit-update ECO, its
+  sign-off or the hand-off views on a database of it. Run C was under way.
+* Slew at SS on one net (370.6 ps, 25 pins): repair on global routes left a
+  140 um, 33-load net behind a repair buffer, and why is not found.
+* Fixed in the flow but not yet measured on a final database: the
+  re-stitching fault (equiv passes on the tree stage's database), hold
+  through SLVT buffers, the control clock's wide leaf, and four idle branch
+  buffers.
 * Six mutants survive. Four change no port behaviour after reset and two
   change only timing that the specification leaves free (section 11 of the
   specification).
@@ -106,22 +85,21 @@ through global placement with `flow/ci_check.tcl` and
 `scripts/check_floorplan.tcl`, and `signoff run --early` on the global
 placement. It takes about 25 minutes on 4 threads.
 
-`make signoff THREADS=8` rebuilds everything from a clean checkout to GDS
-(about an hour and a half, 40 minutes of it in detailed routing), runs the
-whole sign-off (about 45 minutes) and then the project's own checks: `make
-scan-shift`, `make reset-check` and `make figures`. `make record` runs the
-sign-off with `--record`, which rewrites `runs/signoff.csv`, and `make
-picture` draws `runs/route.png` from the final DEF. `make signoff` does not
-yet build the kit-update ECO or sign it off.
+`make signoff THREADS=8` rebuilds everything from a clean checkout (about
+an hour and a half to GDS, half of it in routing), then runs side by side
+the frozen design's sign-off with `make scan-shift`, `make reset-check` and
+`make figures`, and the kit-update ECO (`make kit-eco`), then the ECO's
+sign-off of `signoff/dedup_engine_eco.toml`, its scan shift, its figures on
+the updated views, its reports and the hand-off views of both databases
+(`make handoff`). `SIGNOFF_FLAGS=--record` records both sign-offs in
+`runs/signoff.csv`. `make record` records the frozen sign-off alone, and
+`make picture` draws `runs/route.png` from the final DEF.
 
-The kit update and hand-off have targets of their own: `make kit` writes the
-updated views under `build/kit` and `make kit-check` holds them to the
-release (`make kit-test` shows the check failing on broken copies, and is
-not part of `make ci`), `make kit-eco` runs the ECO on the final database,
-`signoff run signoff/dedup_engine_eco.toml` signs it off, `make handoff`
-writes and reads back the views of both databases, and `make pictures` and
-`make grid-check` draw the placement by unit and the congestion map and
-check the power grid's vias.
+The kit update has targets of its own: `make kit` writes the updated views
+under `build/kit` and `make kit-check` holds them to the release (`make
+kit-test` shows the check failing on broken copies, and is not part of
+`make ci`), and `make pictures` and `make grid-check` draw the placement by
+unit and the congestion map and check the power grid's vias.
 
 ## Layout
 
