@@ -141,3 +141,66 @@ routed and extracted during this run, as a third tree for the record: setup
 swaps; hold missed by 7.8 ps on the same ``rec_data`` paths, which the RVT
 swaps could not mend (-8.6 ps); no pin exceeded the slew limit; clock pin
 slew was 60.9 ps before the clock swaps.
+
+Run C: restart from the clock tree at ``c7462fb``
+=================================================
+
+The tree split the control clock's leaf 6 (13 of 26 sinks on a second
+leaf), removed four idle branch buffers, put 21 leaves on ``BUFx12f`` and
+re-stitched the chains with 591 hops between leaves. The following table
+gives the stages against run A.
+
+=================  =================  =================  ==================================
+Stage              Run A              Run C              Note (run C)
+=================  =================  =================  ==================================
+Clock tree         +17.4 ps           +17.4 ps           setup after repair, estimates
+Hold at FF         +7.6 ps            +7.6 ps            3,271 hold cells (3,216 in run A)
+Global route       +4.9 ps            -7.0 ps            TNS -13 ps, hold +11.5 ps, 26,469 um2
+Detailed route     0 violations       0 violations       36 minutes
+Extracted setup    +10.5 ps           +1.0 ps            no swap
+Extracted hold     -3.6 ps            -7.8 ps            140 RVT swaps, -0.43 ps left on
+                                                         ``rec_data[59]``
+Clock pin slew TT  61.4 ps            52.6 ps            no swap needed
+Slew at SS         25 pins, 370.6 ps  28 pins, 419.3 ps  the same net
+=================  =================  =================  ==================================
+
+The figures script met insertion delay and skew at every corner, and still
+failed one figure:
+
+====  ================  ===========  ================  ===========  ===============
+      ``clk`` (ps)      skew (ps)    ``clk_ctl`` (ps)  skew (ps)    Failed
+====  ================  ===========  ================  ===========  ===============
+SS    335.2             57.9         233.4             13.6         1 clock net without parasitics
+TT    272.5             49.6         186.3             14.2         same
+FF    241.1             45.6         162.3             15.0         same
+====  ================  ===========  ================  ===========  ===============
+
+The net is that of ``clkbuf_5_5_0``, the level-5 buffer whose two branches
+both lost all their leaves to groups: the removal of idle buffers does not
+walk up the tree, so this buffer drives nothing and toggles with the clock.
+It is listed as open; the flow is left as the run built it. SLVT cells are
+1.62% of standard cells and utilization is 51.3%. The scan shift passed on
+all 16 chains (17,698 flops, 1,106 or 1,107 each, 207 s) and the reset
+check passed.
+
+The sign-off of run C (``--record``) ended in SIGNOFF FAIL with 24 checks
+passed; ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``lvs``, ``drc``,
+``clocks`` (clock pin slew 52.6 ps at TT), ``ir`` (1.91%) and ``power``
+(90.1 mW) passed on their items. What failed:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed      pending/*: nothing fails under the pending row dedup_engine:rtl: remove the row
+   FAIL  clocks       16 of 17 items passed    pending/*: nothing fails under the pending row dedup_engine:clocks: remove the row
+   FAIL  slack        35 of 36 items passed    output_hold/shift/FF: -0.001167 ns, s_axil_rdata[31]_reg/QN to s_axil_rdata[31]; 2 of 780 endpoints miss
+   OPEN  electrical   7 of 13 items passed     slew/func/SS: 28 pins over; worst _117008_/B1 0.4193 ns (at most 0.32)
+   SIGNOFF FAIL dedup_engine (not signed off): 24 passed; failed: rtl, slack, clocks; open: electrical
+
+* ``rtl`` and ``clocks`` passed every measured item; they failed only on
+  the pending rows written for run A, which are now removed.
+* ``slack``: setup is +1.0 ps at SS and hold +4.4 ps at FF in ``func``;
+  in ``shift`` two ``s_axil_rdata`` outputs miss output hold at FF by up to
+  1.2 ps. The routed hold ECO times the flow's own constraints, where
+  ``scan_en`` is free and the outputs are timed against the control clock
+  as in ``func``, so it never saw the shift mode's output hold.
+* ``electrical``: the same net as in run A, now 419.3 ps at SS on 28 pins.

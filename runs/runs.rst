@@ -21,7 +21,7 @@ run 17 its sign-off after them. Runs 18 to 21 are the third pass, whose
 extracted routed database (run 21) still missed clock pin slew, slew and
 insertion delay, and runs 22 and 23 the fourth pass, stopped after global
 routing. Runs 24 to 26 are run A, the first clean-checkout run of ``make
-signoff``.
+signoff``, and runs 27 to 29 run C, its restart from the clock tree.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -52,4 +52,7 @@ signoff``.
 24  8edf409   clock tree   +17.4     0            +7.6                  8               26,093       07_release
 25  8edf409   glob. route  +4.9      0            +10.7      0          8               26,468       07_release
 26  8edf409   sign-off     +12.2     0            -4.7       0     0    8     102,174   26,252       07_release
+27  c7462fb   clock tree   +17.4     0            +7.6                  8               26,097       07_release
+28  c7462fb   glob. route  -7.0      -13          +11.5      0          8               26,469       07_release
+29  c7462fb   sign-off     +1.0      0            -1.2       0     0    8     102,181   26,253       07_release
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

@@ -1,14 +1,14 @@
 name,figure,value
 dedup_engine,bench_merge_records_per_cycle,0.9798
-dedup_engine,cell_area_um2,16167.6
+dedup_engine,cell_area_um2,14865.2
 dedup_engine,core_area_um2,51559
 dedup_engine,die_area_um2,53581.5
 dedup_engine,excepted_endpoints,0
 dedup_engine,exceptions,2
-dedup_engine,hold_slack_ns,0.00027
+dedup_engine,hold_slack_ns,-0.001167
 dedup_engine,period_ns,1
-dedup_engine,power_mw,89.8773
-dedup_engine,setup_slack_ns,0.000467
-dedup_engine,synth_cells,99642
-dedup_engine,timed_endpoints,74898
-dedup_engine,wire_length_um,868186
+dedup_engine,power_mw,90.1108
+dedup_engine,setup_slack_ns,0.000982
+dedup_engine,synth_cells,97838
+dedup_engine,timed_endpoints,74822
+dedup_engine,wire_length_um,774132

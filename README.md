@@ -11,55 +11,58 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off; release 1.0 is not made.** The run of record is
-still the second pass's (run 17, SIGNOFF OPEN). A clean-checkout run of `make
-signoff` at commit `8edf409` (run A, `runs/07_release.rst`) met the clock
-targets at every corner for the first time, but ended in SIGNOFF FAIL: the
-chains' re-stitching after the tree had rewired 59 registers' logic, and
-four more faults of the flow showed. Each is fixed at its cause, and the run
-was started again from the clock tree at commit `c7462fb` (run C), which had
-not finished when this README was written. The RTL is frozen at commit
-`a3ff0b4`, and the outline is fixed at 283.5 x 189 um, which the locked
-limits hold as a goal.
+The routed layout of run C (commit `c7462fb`), drawn by `make picture`
+from its final DEF.
 
-The table gives the second pass's sign-off (run 17: flow of `7c540a4` and
-`7a778fd`, sign-off at `9617cfe`) beside run A (every stage at `8edf409`,
-sign-off at `8edf409`). The kit-update ECO has not been run on a database
-of the current flow.
+**Status: not signed off; release 1.0 is not made.** The latest sign-off is
+run C (commit `c7462fb`, `runs/07_release.rst`): `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean worktree, restarted from the
+clock tree after the first clean-checkout run (run A, `8edf409`) showed
+five faults of the flow, each fixed at its cause. Run C ended in SIGNOFF
+FAIL with 24 checks passed: `equiv`, `rtl`, `gatesim`, `clocks`, `drc`,
+`lvs` and `ir` pass, setup and hold in `func` are met, and what is left is
+output hold in `shift` at FF (-1.2 ps on two `s_axil_rdata` outputs) and
+slew on one net (419.3 ps). The clock targets are met at every corner. The
+RTL is frozen at commit `a3ff0b4`, and the outline is fixed at 283.5 x 189
+um, which the locked limits hold as a goal. The kit-update ECO of run C's
+database was running when this README was written.
 
-| Target | Specification | Frozen, run 17 | Frozen, run A (not signed off) | ECO | Source |
-|---|---|---|---|---|---|
-| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | 0.9798 | not run | bench `workload`, RTL |
-| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | 15 of 24, every final-netlist workload fails (re-stitching fault) | not run | `signoff` bench, gatesim |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | not run | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | 90.0%, 85% | not run | `signoff` mutants |
-| RTL comparison, equivalence | pass | 5,374 registers mispaired | 59 registers differ (re-stitching fault) | not run | `signoff` rtl, equiv |
-| Setup at SS | met | +0.47 ps | +12.2 ps | not run | `signoff` slack |
-| Hold at FF | met | +0.27 ps | -4.7 ps (input paths through SLVT buffers) | not run | `signoff` slack |
-| Slew | 320 ps (Liberty) | 5 pins over, 335.7 ps | 25 pins over, 370.6 ps, one net | not run | `signoff` electrical |
-| Clock pin slew, TT | 60 ps | 59.95 ps | 61.4 ps, one control-clock leaf | not run | `signoff` clocks |
-| Insertion delay `clk` | 350 ps, every corner | SS 371.3 (miss), TT 303.9, FF 269.6 ps | SS 339.2, TT 275.8, FF 244.7 ps | not run | `scripts/figures.sh` |
-| Insertion delay `clk_ctl` | 420 ps, every corner | SS 309.8, TT 247.1, FF 214.3 ps | SS 244.8, TT 194.0, FF 167.8 ps | not run | `scripts/figures.sh` |
-| Skew `clk` | 80 ps, every corner | SS 77.7, TT 71.2, FF 68.6 ps | SS 59.1, TT 50.0, FF 46.4 ps | not run | `scripts/figures.sh` |
-| Hold cells | well below 3,866 | 14,989 | 3,216 | not run | hold stage |
-| SLVT share | at most 25% of cells | 0.91% | 1.55% | not run | `scripts/figures.sh` |
-| Outline, utilization | 3:2, 50 to 54% | 283.5 x 189 um, 53.9% | same, 51.3% | not run | `scripts/figures.sh` |
-| Routing, DRC, LVS | no violation | 0, 0, pass | 0, 0, pass | not run | `signoff` routing, drc, lvs |
-| Static IR drop | 3% per rail | 1.89% | not measured (its workload failed) | not run | `signoff` ir |
-| Scan chains | 16, every functional flop | 16, all shift | 16, all shift | not run | `scripts/scan_shift.py` |
-| No unknown control output after reset | every valid, ready, ctl_phase | pass | pass | not run | `scripts/reset_check.py` |
+| Target | Specification | Frozen, run 17 (`9617cfe`) | Frozen, run C (`c7462fb`) | Source |
+|---|---|---|---|---|
+| Merge throughput, lowest pass | at least 0.9 records/cycle | 0.9798 | 0.9798 | bench `workload`, RTL |
+| Bench runs on RTL and netlists | every run passes | 15 of 15, both netlists | 15 of 15, 24 of 24 on both netlists | `signoff` bench, gatesim |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | 90.0%, 85% | `signoff` mutants |
+| RTL comparison, equivalence | pass | 5,374 registers mispaired | pass, pass | `signoff` rtl, equiv |
+| Setup at SS | met | +0.47 ps | +0.98 ps | `signoff` slack |
+| Hold at FF | met | +0.27 ps | +4.4 ps in func; -1.2 ps output hold in shift (open) | `signoff` slack |
+| Slew | 320 ps (Liberty) | 5 pins over, 335.7 ps | 28 pins over, 419.3 ps, one net (open) | `signoff` electrical |
+| Clock pin slew, TT | 60 ps | 59.95 ps | 52.6 ps | `signoff` clocks |
+| Insertion delay `clk` | 350 ps, every corner | SS 371.3 (miss), TT 303.9, FF 269.6 ps | SS 335.2, TT 272.5, FF 241.1 ps | `scripts/figures.sh` |
+| Insertion delay `clk_ctl` | 420 ps, every corner | SS 309.8, TT 247.1, FF 214.3 ps | SS 233.4, TT 186.3, FF 162.3 ps | `scripts/figures.sh` |
+| Skew `clk` | 80 ps, every corner | SS 77.7, TT 71.2, FF 68.6 ps | SS 57.9, TT 49.6, FF 45.6 ps | `scripts/figures.sh` |
+| Clock nets without parasitics | none | none | 1, an idle level-5 buffer (open) | `scripts/figures.sh` |
+| Hold cells | well below 3,866 | 14,989 | 3,271 | hold stage |
+| SLVT share | at most 25% of cells | 0.91% | 1.62% | `scripts/figures.sh` |
+| Outline, utilization | 3:2, 50 to 54% | 283.5 x 189 um, 53.9% | same, 51.3% | `scripts/figures.sh` |
+| Routing, DRC, LVS | no violation | 0, 0, pass | 0, 0, pass | `signoff` routing, drc, lvs |
+| Static IR drop | 3% per rail | 1.89% | 1.91% | `signoff` ir |
+| Power | recorded | 89.9 mW | 90.1 mW | `signoff` power |
+| Scan chains | 16, every functional flop | 16, all shift | 16, all shift (17,698 flops) | `scripts/scan_shift.py` |
+| No unknown control output after reset | every valid, ready, ctl_phase | pass | pass | `scripts/reset_check.py` |
 
-Open, each with its figure in `signoff/pending` or below, and its cause in
+Open, each with its row in `signoff/pending` and its cause in
 `runs/07_release.rst`:
 
-* No sign-off of the current flow, and no run of the kit-update ECO, its
-  sign-off or the hand-off views on a database of it. Run C was under way.
-* Slew at SS on one net (370.6 ps, 25 pins): repair on global routes left a
+* Output hold in `shift` at FF, -1.2 ps on `s_axil_rdata[31]` and one more
+  output: the routed hold ECO times only the flow's own constraints.
+* Slew at SS on one net (419.3 ps, 28 pins): repair on global routes left a
   140 um, 33-load net behind a repair buffer, and why is not found.
-* Fixed in the flow but not yet measured on a final database: the
-  re-stitching fault (equiv passes on the tree stage's database), hold
-  through SLVT buffers, the control clock's wide leaf, and four idle branch
-  buffers.
+* One clock buffer (`clkbuf_5_5_0`) drives nothing: the removal of idle
+  branch buffers does not walk up the tree.
+* The kit-update ECO's sign-off, its own checks and the hand-off views of
+  run C's databases were not finished when this was written; release 1.0
+  is not made and `signoff run --release` was not run.
 * Six mutants survive. Four change no port behaviour after reset and two
   change only timing that the specification leaves free (section 11 of the
   specification).
