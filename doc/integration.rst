@@ -127,20 +127,21 @@ when it is made, and the run is then named in the last column.
 ============================  ======  ========  ========  ========  ======  =====================
 Figure (ps)                   Design  SS        TT        FF        Target  Measured in
 ============================  ======  ========  ========  ========  ======  =====================
-``clk`` insertion delay       frozen  371.3     303.9     269.6     350     run 05
-``clk`` skew                  frozen  77.7      71.2      68.6      80      run 05
-``clk_ctl`` insertion delay   frozen  309.8     247.1     214.3     420     run 05
-``clk_ctl`` skew              frozen  31.3      27.1      24.9      80      run 05
-``clk`` insertion delay       ECO     not run   not run   not run   350     not yet measured
-``clk`` skew                  ECO     not run   not run   not run   80      not yet measured
-``clk_ctl`` insertion delay   ECO     not run   not run   not run   420     not yet measured
-``clk_ctl`` skew              ECO     not run   not run   not run   80      not yet measured
+``clk`` insertion delay       frozen  335.2     272.5     241.1     350     run 29
+``clk`` skew                  frozen  57.9      49.6      45.6      80      run 29
+``clk_ctl`` insertion delay   frozen  233.4     186.3     162.3     420     run 29
+``clk_ctl`` skew              frozen  13.6      14.2      15.0      80      run 29
+``clk`` insertion delay       ECO     341.4     277.3     245.4     350     run 30
+``clk`` skew                  ECO     60.4      51.5      47.4      80      run 30
+``clk_ctl`` insertion delay   ECO     238.4     190.6     166.1     420     run 30
+``clk_ctl`` skew              ECO     15.3      15.9      16.7      80      run 30
 ============================  ======  ========  ========  ========  ======  =====================
 
-The frozen figures are those of *Run 05: Second Pass to GDS*, section Own
-checks. The ``clk`` insertion delay at SS misses its 350 ps target by
-21.3 ps, because one leaf buffer hangs at the end of a 68 um net, and it is an
-open item of that run. The timing models carry the ``clk`` latency of their
+The frozen figures are those of run C (*Run 07: Clock Tree Groups and
+Clean-Checkout Runs*), on its final layout's extraction; the ECO's are on
+the ECO's final layout with the updated kit's views and extraction rules,
+whose higher wire capacitance adds 4 to 6 ps. Neither design is signed off
+(see the README). The timing models carry the ``clk`` latency of their
 own corner as clock tree path arcs, without the derate.
 
 3.2 Control clock and ``ctl_phase``
@@ -208,8 +209,8 @@ Port             Dir    Bits   Use
 ``scan_out``     out    16     one output for each chain
 ===============  =====  =====  ==========================================================
 
-Each chain holds 1,107 or 1,108 flops of the frozen design (*Run 05: Second
-Pass to GDS*, section Own checks). Chains invert through the kit's scan flop,
+Each chain holds 1,106 or 1,107 flops of the frozen design (run C, *Run 07:
+Clock Tree Groups and Clean-Checkout Runs*). Chains invert through the kit's scan flop,
 which has only QN, so each chain's polarity and length must be traced from the
 netlist of the design in use. Shift runs at 100 MHz in mode ``shift`` with
 2.0 ns port budgets. ``scan_en`` is also the test enable of the control clock
@@ -222,12 +223,12 @@ hold ``scan_en`` low in functional use.
 The static IR-drop limit of the specification is 3% of the supply on each
 rail (*dedup_engine: Batch Deduplication Sort Engine*, section 6). The
 block's sign-off analysis fed the supply at every M9 strap (section 2.3) at
-0.70 V and found a worst drop of 1.89%, 13.2 mV, with 89.9 mW of workload
-power (*Run 05: Second Pass to GDS*, section Sign-off). Drops at the levels
+0.70 V and found a worst drop of 1.91%, 13.3 mV, with 90.1 mW of workload
+power (run 29, *Run 07: Clock Tree Groups and Clean-Checkout Runs*). Drops at the levels
 add, so the chip's grid must hold its own static drop up to the block's straps
-to the rest of the limit, 1.11% (7.8 mV at 0.70 V), unless the limit is
-shared out otherwise at the top level. The ECO design's drop has not been
-measured yet.
+to the rest of the limit, 1.09% (7.6 mV at 0.70 V), unless the limit is
+shared out otherwise at the top level. The ECO design's drop is 1.92%,
+13.4 mV, with 90.6 mW (run 30).
 
 8. Timing Models
 ================
@@ -295,7 +296,7 @@ Wire capacitance            the kit's                           15% more per uni
 Parasitics                  the kit's extraction rules          the updated rules
 Timing models               from the kit's Liberty              from the updated Liberty and parasitics
 Outline, pins, straps       section 2                           the same
-Clock and IR figures        run 05                              not yet measured (section 3.1 and 7)
+Clock and IR figures        run 29                              run 30 (section 3.1 and 7)
 ==========================  ==================================  =============================================
 
 The capacitance change applies to placement estimates and to extraction

@@ -204,3 +204,61 @@ passed; ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``lvs``, ``drc``,
   ``scan_en`` is free and the outputs are timed against the control clock
   as in ``func``, so it never saw the shift mode's output hold.
 * ``electrical``: the same net as in run A, now 419.3 ps at SS on 28 pins.
+
+Run C: kit-update ECO and its sign-off
+======================================
+
+``make signoff`` went on from run C's final database to the kit-update ECO
+(``make kit-eco``), its reports, the ECO's sign-off with ``--record``, its
+scan shift, its figures on the updated views and the hand-off views of both
+databases. The kit's query found 0 banned instances. The following table
+gives the worst figures before and after the ECO on the updated extraction
+(``build/kit_eco/reports/summary.rpt``).
+
+==================================  ==========  ==========
+Figure, updated extraction          Before      After
+==================================  ==========  ==========
+Setup at SS, func (ps)              -25.65      +4.41
+Hold at FF, func (ps)               +0.48       +4.92
+Hold at FF, shift (ps)              +0.48       +3.63
+Pins over the slew limit, SS        30          9
+Pins over the slew limit, FF        30          14
+Clock pin slew at TT (ps)           58.24       58.24
+==================================  ==========  ==========
+
+The ECO added 27 cells (9 in setup repair, 18 for hold), made 21 Vt swaps
+and 2 resizes, moved 7 cells and routed 291 nets again, with 0 violations
+in 17 minutes. Ports, pin order and outline equal the frozen database's.
+The figures script on the ECO's database with the updated views read
+``clk`` 341.4, 277.3 and 245.4 ps with skew 60.4, 51.5 and 47.4 ps at SS,
+TT and FF, ``clk_ctl`` 238.4 ps at most, SLVT cells 1.64% and utilization
+51.3%, and failed only the same idle clock net. The scan shift passed on
+every chain of the ECO netlist (198 s). The hand-off views of both
+databases were written and read back (12 of 12 and 11 of 11 items).
+
+The ECO's sign-off ended in SIGNOFF FAIL with 27 checks passed, among them
+``frozen`` (5 of 5), ``rtl``, ``equiv``, ``gatesim`` (24 of 24),
+``clocks``, ``drc``, ``lvs``, ``ir`` (1.92%) and ``routing``:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed     slew/func/SS: 9 pins over; worst _116989_/B1 0.3249 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed    output_hold/shift/FF: -0.001869 ns, s_axil_rdata[31]_reg/QN to s_axil_rdata[31]; 4 of 780 endpoints miss
+   SIGNOFF FAIL dedup_engine_eco (not signed off): 27 passed; failed: slack, electrical
+
+Both misses are the frozen design's, carried into the ECO: the slew net's
+far pins came down from 419.3 to 324.9 ps but not under the limit, and the
+ECO's hold repair, like the frozen flow's, times the functional constraints
+only.
+
+What was not run
+================
+
+* ``signoff run --release`` was not run for either configuration, since
+  neither signs off.
+* Run C reused run A's synthesis to placement in the same worktree (their
+  inputs are equal by content); no run went from an empty build folder to
+  both sign-offs at one commit.
+* The flow's fixes for the three open items were not written: a hold ECO
+  that also times the ``shift`` constraints, the cause of the slew net, and
+  an idle-buffer removal that walks up the tree.

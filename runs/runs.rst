@@ -21,7 +21,9 @@ run 17 its sign-off after them. Runs 18 to 21 are the third pass, whose
 extracted routed database (run 21) still missed clock pin slew, slew and
 insertion delay, and runs 22 and 23 the fourth pass, stopped after global
 routing. Runs 24 to 26 are run A, the first clean-checkout run of ``make
-signoff``, and runs 27 to 29 run C, its restart from the clock tree.
+signoff``, runs 27 to 29 run C, its restart from the clock tree, and run 30 (kit ECO)
+the sign-off of the kit-update ECO of run C's database, on the updated
+extraction.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -55,4 +57,5 @@ signoff``, and runs 27 to 29 run C, its restart from the clock tree.
 27  c7462fb   clock tree   +17.4     0            +7.6                  8               26,097       07_release
 28  c7462fb   glob. route  -7.0      -13          +11.5      0          8               26,469       07_release
 29  c7462fb   sign-off     +1.0      0            -1.2       0     0    8     102,181   26,253       07_release
+30  c7462fb   kit ECO      +4.4      0            -1.9       0     0    8     102,208   26,255       07_release
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
