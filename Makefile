@@ -78,7 +78,8 @@ build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
 	$(stamp)
-build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl flow/eco_swaps.tcl $(SETTINGS) $(SDC) FORCE
+build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl \
+                         flow/eco_swaps.tcl flow/hold_twins.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
 	$(stamp)
 build/final/inputs.sha256: $(ECO) flow/finish.tcl flow/views.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
@@ -122,6 +123,7 @@ $(ECO): build/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl > build/eco/eco.log 2>&1 || { tail -3 build/eco/eco.log; exit 1; }
 	$(OPENROAD) flow/eco_clock.tcl > build/eco/eco_clock.log 2>&1 || { tail -3 build/eco/eco_clock.log; exit 1; }
 	$(OPENROAD) flow/eco_hold.tcl > build/eco/eco_hold.log 2>&1 || { tail -3 build/eco/eco_hold.log; exit 1; }
+	ECO_HOLD_MODE=shift $(OPENROAD) flow/eco_hold.tcl > build/eco/eco_hold_shift.log 2>&1 || { tail -3 build/eco/eco_hold_shift.log; exit 1; }
 	$(OPENROAD) flow/eco_check.tcl > build/eco/eco_check.log 2>&1 || { tail -3 build/eco/eco_check.log; exit 1; }
 	$(OPENROAD) flow/eco_apply.tcl > build/eco/eco_apply.log 2>&1 || { tail -3 build/eco/eco_apply.log; exit 1; }
 

@@ -273,18 +273,42 @@ dict for {parent group} $far {
 }
 puts "cts: $moved leaves moved to a nearer branch, $added groups of far leaves given a branch of their own"
 
-# A branch whose leaves all moved away drives nothing but toggles with the
-# clock: it goes, with its net
-set idle 0
-foreach branch $branches {
-  set net [[$branch findITerm Y] getNet]
-  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
-  [$branch findITerm A] disconnect
-  odb::dbInst_destroy $branch
-  odb::dbNet_destroy $net
-  incr idle
+# A buffer of the tree whose loads all moved away drives nothing but
+# toggles with the clock: it goes, with its net. Its parent can be left
+# without loads in turn (run C kept one level-5 buffer whose two branches
+# had both lost every leaf to groups), so the removal walks up the tree
+# until no buffer of it is idle.
+proc idle_tree_buffers {block} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      lappend idle $inst
+    } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend idle $inst
+    }
+  }
+  return $idle
 }
-puts "cts: $idle branch buffers left without a leaf removed"
+set idle 0
+for {set level 0} {1} {incr level} {
+  set found [idle_tree_buffers $block]
+  if {[llength $found] == 0} break
+  foreach branch $found {
+    set net [[$branch findITerm Y] getNet]
+    puts "cts: idle buffer [$branch getName] removed (pass $level)"
+    [$branch findITerm A] disconnect
+    odb::dbInst_destroy $branch
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr idle
+  }
+}
+puts "cts: $idle tree buffers left without a load removed"
 
 # A leaf whose sinks spread over more than twice the wide span is split in
 # two along its longer side, each half on a leaf buffer at its centre fed

@@ -31,7 +31,7 @@ if {[llength $unrouted] > 0} {
 # Swaps
 # ============================================================================
 set swaps 0
-foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt} {
+foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt build/eco/hold_shift_swaps.txt} {
   set list [open $path]
   while {[gets $list line] >= 0} {
     lassign $line name master_name

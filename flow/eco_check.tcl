@@ -9,7 +9,7 @@ source flow/load.tcl
 read_liberty $hold_eco_lib
 
 source flow/eco_swaps.tcl
-foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt} {
+foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt build/eco/hold_shift_swaps.txt} {
   apply_swaps $path
 }
 

@@ -55,19 +55,35 @@ report_worst_slack -min
 # Legalizing the repair's buffers and routing them again moved the worst
 # path by 87 ps in one round (-3 ps in repair, -91 ps after the incremental
 # route), so a second round repairs on the routes of the first.
-foreach round {1 2} {
+#
+# The timing repair may not remove buffers. In run C its buffer removal
+# (13 buffers in round 2, after that round's design repair) took out the
+# middle buffer of a repaired long wire, and one BUFx12f was left driving
+# 33 loads over 103 um: 419 ps of slew at sign-off. A design repair of the
+# same database found that net again at once. A last round therefore
+# repairs slew, capacitance and wire length alone, after every timing
+# repair, and the stage reports what is left on the final global routes.
+proc route_round {name repair_timing} {
   global_route -start_incremental
-  repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin \
-    -max_wire_length $repair_max_wire_um
-  repair_timing -setup -skip_pin_swap -max_passes $setup_passes -setup_margin $setup_margin_ps
+  repair_design -slew_margin $::route_slew_margin -cap_margin $::repair_cap_margin \
+    -max_wire_length $::repair_max_wire_um
+  if {$repair_timing} {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_passes $::setup_passes \
+      -setup_margin $::setup_margin_ps
+  }
   detailed_placement
-  global_route -end_incremental -congestion_report_file build/route/reports/congestion_incremental_$round.rpt
+  global_route -end_incremental -congestion_report_file build/route/reports/congestion_incremental_$name.rpt
   global_connect
   estimate_parasitics -global_routing
-  puts "route: after repair round $round"
+  puts "route: after repair round $name"
   report_worst_slack -max
   report_tns
 }
+route_round 1 1
+route_round 2 1
+route_round design 0
+puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations on global routes"
+report_check_types -max_slew -max_capacitance -violators
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
 repair_antennas
@@ -164,7 +180,7 @@ write_db build/route/global.odb
 
 # Detailed routing starts only from a global route without overflow. The
 # router writes a congestion report only where overflow remains.
-foreach report {congestion.rpt congestion_incremental.rpt} {
+foreach report {congestion.rpt congestion_incremental_1.rpt congestion_incremental_2.rpt congestion_incremental_design.rpt} {
   set path build/route/reports/$report
   if {[file exists $path] && [file size $path] > 0} {
     error "global route overflow, see $path"

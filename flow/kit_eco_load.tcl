@@ -37,31 +37,13 @@ proc cell_liberty {lib corner} {
 if {$views ni {kit frozen}} {
   error "kit_eco: views $views are neither kit nor frozen"
 }
-# The clock gate's falling-only arc carries a condition that, with scan_en
-# held at 1 in shift mode, disables its default arc, so OpenSTA passes no
-# rising edge and the generated clk_ctl loses its source latency (108 ps of
-# false hold misses at FF). A run-time copy of such a view drops the
-# condition, as sign-off does.
-proc open_gate_view {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-  if {[regsub -all $pattern $text {\1} patched] == 0} {
-    return $path
-  }
-  set copy $::kit_eco_dir/liberty/$::views/[file tail $path]
-  file mkdir [file dirname $copy]
-  set handle [open $copy.[pid] w]
-  puts -nonewline $handle $patched
-  close $handle
-  file rename -force $copy.[pid] $copy
-  return $copy
-}
+# The clock gate's view for shift-mode timing, as in the frozen flow's
+# hold ECO
+source flow/gate_view.tcl
 
 foreach lib [concat $cell_libs [list $driver_lib $hold_eco_lib]] {
   set path [cell_liberty $lib $timing_corner]
-  read_liberty [expr {[string match *_SEQ_* $path] ? [open_gate_view $path] : $path}]
+  read_liberty [expr {[string match *_SEQ_* $path] ? [open_gate_view $path $::kit_eco_dir/liberty/$::views] : $path}]
 }
 foreach lib $macro_libs {
   read_liberty [string map [list _SS_ _${timing_corner}_] $lib]

@@ -108,7 +108,8 @@ foreach mode {func shift} {
 # Stages
 # ============================================================================
 # Nets touched by the editing stages lose their wires and are routed in one
-# pass afterwards. The trim stage swaps Vt twins only, on routed wires.
+# pass afterwards. The trim and shift stages swap Vt twins only, on routed
+# wires.
 lappend lines ""
 lappend lines "Changes by stage"
 lappend lines ""
@@ -125,6 +126,10 @@ foreach stage {banned clock setup hold} {
 set path $reports/trim.rpt
 set figures [read_figures $path]
 lappend lines [format "%-8s %7s %7s %7s %7s %7s %9s %8s" trim 0 0 [figure $figures vt_swapped $path] 0 0 0 \
+  [figure $figures minutes $path]]
+set path $reports/shift.rpt
+set figures [read_figures $path]
+lappend lines [format "%-8s %7s %7s %7s %7s %7s %9s %8s" shift 0 0 [figure $figures rvt_swapped $path] 0 0 0 \
   [figure $figures minutes $path]]
 
 set path $reports/banned.rpt

@@ -10,7 +10,7 @@ KIT_ECO_KIT       := build/kit
 KIT_ECO_FINAL := $(KIT_ECO)/final/$(DESIGN).odb
 KIT_ECO_GDS   := $(KIT_ECO)/final/$(DESIGN).gds
 
-KIT_ECO_TCL   := flow/kit_eco_common.tcl flow/kit_eco_load.tcl $(SETTINGS)
+KIT_ECO_TCL   := flow/kit_eco_common.tcl flow/kit_eco_load.tcl flow/gate_view.tcl $(SETTINGS)
 KIT_ECO_LEFS := $(foreach vt,R L SL,$(KIT_ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # The kit's manifest is written last and holds the hash of every view, so it
 # stands for all of them in the stamps
@@ -42,7 +42,9 @@ $(KIT_ECO)/route/inputs.sha256: $(KIT_ECO)/hold/$(DESIGN).odb flow/kit_eco_route
 	$(stamp)
 $(KIT_ECO)/trim/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/route/updated.spef flow/kit_eco_trim.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) $(SDC) FORCE
 	$(stamp)
-$(KIT_ECO)/final/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/trim/swaps.txt flow/kit_eco_final.tcl flow/kit_eco_views.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) $(KIT_ECO_RULES) $(SDC) FORCE
+$(KIT_ECO)/shift/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/route/updated.spef $(KIT_ECO)/trim/swaps.txt flow/kit_eco_shift.tcl flow/hold_twins.tcl flow/eco_swaps.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) constraints/shift.sdc FORCE
+	$(stamp)
+$(KIT_ECO)/final/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/trim/swaps.txt $(KIT_ECO)/shift/swaps.txt flow/kit_eco_final.tcl flow/kit_eco_views.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) $(KIT_ECO_RULES) $(SDC) FORCE
 	$(stamp)
 $(KIT_ECO)/final/gds.sha256: $(KIT_ECO_FINAL) scripts/stream_gds.py $(KIT_ECO_LEFS) FORCE
 	$(stamp)
@@ -76,6 +78,9 @@ $(KIT_ECO)/route/$(DESIGN).odb: $(KIT_ECO)/route/inputs.sha256
 
 $(KIT_ECO)/trim/swaps.txt: $(KIT_ECO)/trim/inputs.sha256
 	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_trim.tcl > $(KIT_ECO)/trim/trim.log 2>&1 || { tail -3 $(KIT_ECO)/trim/trim.log; exit 1; }
+
+$(KIT_ECO)/shift/swaps.txt: $(KIT_ECO)/shift/inputs.sha256
+	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_shift.tcl > $(KIT_ECO)/shift/shift.log 2>&1 || { tail -3 $(KIT_ECO)/shift/shift.log; exit 1; }
 
 $(KIT_ECO_FINAL): $(KIT_ECO)/final/inputs.sha256
 	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_final.tcl > $(KIT_ECO)/final/final.log 2>&1 || { tail -3 $(KIT_ECO)/final/final.log; exit 1; }
