@@ -310,23 +310,27 @@ for {set level 0} {1} {incr level} {
 }
 puts "cts: $idle tree buffers left without a load removed"
 
-# A leaf whose sinks spread over more than twice the wide span is split in
-# two along its longer side, each half on a leaf buffer at its centre fed
-# like the first. The control clock's tree had one leaf of 26 sinks over
-# 93 um, which missed the clock pin slew at TT by 1.4 ps and, at the kit
-# update's capacitance, by 5.2 ps on the strongest buffer.
+# A leaf whose sinks spread over more than the split span is split in two
+# along its longer side, each half on a leaf buffer at its centre fed like
+# the first. The control clock's tree had one leaf of 26 sinks over 93 um,
+# which missed the clock pin slew at TT by 1.4 ps and, at the kit update's
+# capacitance, by 5.2 ps on the strongest buffer; run D had a register leaf
+# of 49 um at 66.7 ps.
 set gate_leaves [tree_leaves $gate_net]
 set split_leaves {}
 foreach leaf [concat $leaves $gate_leaves] {
   set net [[$leaf findITerm Y] getNet]
   set box [$net getTermBBox]
-  if {double([$box dx] + [$box dy]) / $units <= 2 * $tree_wide_leaf_span} continue
+  if {double([$box dx] + [$box dy]) / $units <= $tree_split_leaf_span} continue
   set index [expr {[$box dx] >= [$box dy] ? 0 : 1}]
   set sinks {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     lappend sinks [list $pin [lindex [pin_centre [$pin getInst]] $index]]
   }
+  # The box holds the leaf buffer's own pin too, so a leaf of a sink or
+  # two can span wide with nothing to split
+  if {[llength $sinks] < 4} continue
   set sinks [lsort -integer -index 1 $sinks]
   set half [expr {[llength $sinks] / 2}]
   set twin [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_[llength $split_leaves]]

@@ -35,4 +35,4 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 tee -quiet -file build/cts/reports/hold_summary.rpt {report_worst_slack -min}
 tee -quiet -append -file build/cts/reports/hold_summary.rpt {report_design_area}
 
-write_db build/cts/$design.odb
+write_db build/cts/hold_func.odb

@@ -147,6 +147,12 @@ set tree_branch_fanout  12
 # 13 to 18 fF in the third pass.
 set tree_wide_leaf_span   40.0
 set tree_wide_leaf_buffer BUFx12f_ASAP7_75t_SL
+# A leaf whose sinks span more than this is split in two. In run D one
+# BUFx12f leaf of 30 sinks over 49 um got 98 um of wire, mostly on M2 and
+# M3 (18.0 fF, against 11.8 fF for the same leaf in run C), and 66.7 ps of
+# clock pin slew at TT. Halves of at most 45 um keep a detour of that kind
+# within the limit.
+set tree_split_leaf_span  45.0
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
 # missed it by 9 ps after routing, on scan hops between two clock leaves.
