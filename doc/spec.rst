@@ -453,8 +453,10 @@ leaves of one branch within 40 um of the furthest form a group, and each
 group gets a branch buffer of its own (``BUFx12f``) at its centre, driven
 from the nearest buffer of the branch's parent level. The group so keeps the
 tree's depth, its long wire carries a single load from a balanced buffer,
-and its leaf nets stay short. A branch buffer left without a leaf is removed. A leaf whose sinks span more
-than 80 um, on either clock, is split in two along its longer side, each half
+and its leaf nets stay short. A tree buffer left without a load is removed,
+and so in turn is its parent once that drives nothing. A leaf whose sinks span more
+than 45 um, on either clock, and has at least four sinks is split in two along
+its longer side, each half
 on a leaf buffer at its centre fed like the first. A leaf whose sinks span more than 40 um (half-perimeter)
 gets ``BUFx12f`` in place of ``BUFx8``. SRAM clock pins are held off the
 clock while the tree is built. Each SRAM then gets a leaf buffer of its own
@@ -537,12 +539,36 @@ Hold at FF     placement after the      third pass: +6.8 to -6.7 ps, on       10
                                         to -3.6 ps, on ``rec_`` input paths
 Slew at SS     placement, global        third pass: 255 to 347 ps (36%) on    20%, 30%
                routes                   one weak driver's net                 on routes
+Output hold    placement after the      run C, ``s_axil_rdata`` in ``shift``  35 ps, then
+at FF,         tree; extraction, one    at FF: +3.8 ps in the flow against    15 ps on
+``shift``      corner                   -1.2 ps at sign-off (frozen), +3.6    RVT swaps
+                                        against -1.9 ps (ECO); run D: the
+                                        reference moved 17 ps later
 =============  =======================  ====================================  ==========
+
+The output hold gap comes from the reference of the output delays, the
+register nearest the mean clock arrival: a session with one corner picks
+it among that corner's arrivals, sign-off among all three, and the two
+picks lay 5.5 ps apart on ``clk``; between two routings of the same tree
+(runs C and D) the flow's pick moved by 17 ps. The ``s_axil_`` outputs are
+launched on ``clk_ctl``, whose registers are clocked 55 to 70 ps before the
+mean of ``clk``, and only they come within 50 ps of hold in ``shift``. Their
+hold is therefore repaired with delay cells once the tree is built, in a
+session of the ``shift`` constraints that repairs the output ports alone,
+and the routed swaps keep the wider margin on output ports only.
+
+Repair on global routes runs two rounds of design and timing repair and a
+last round of design repair alone. The timing repair keeps every buffer: in
+run C it took out the middle buffer of a repaired long wire after the
+round's design repair, and that net reached 419 ps of slew at sign-off.
 
 After routing, hold misses are mended by swapping delay cells, buffers and
 scan flops to their RVT twins, which share the layout, so no wire changes;
 the swap keeps 5 ps at FF on the extraction itself, where no estimate is
-left to cover.
+left to cover. It runs once on the flow's constraints and once on the
+``shift`` mode's sign-off constraints, since the flow's constraints time the
+control registers on the divided clock and never show the output hold of
+``shift``, where ``clk_ctl`` runs undivided.
 
 9. Test
 =======
