@@ -72,7 +72,7 @@ build/place/inputs.sha256: $(GLOBAL) flow/place.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/cts/inputs.sha256: $(PLACED) flow/cts.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
-build/cts/hold.sha256: $(TREE) flow/hold.tcl flow/hold_shift.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
+build/cts/hold.sha256: $(TREE) flow/hold.tcl flow/hold_ports.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
 	$(stamp)
 build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
@@ -112,7 +112,8 @@ $(TREE): build/cts/inputs.sha256
 
 $(CTS): build/cts/hold.sha256
 	$(OPENROAD) flow/hold.tcl > build/cts/hold.log 2>&1 || { tail -3 build/cts/hold.log; exit 1; }
-	$(OPENROAD) flow/hold_shift.tcl > build/cts/hold_shift.log 2>&1 || { tail -3 build/cts/hold_shift.log; exit 1; }
+	HOLD_PORTS=inputs $(OPENROAD) flow/hold_ports.tcl > build/cts/hold_inputs.log 2>&1 || { tail -3 build/cts/hold_inputs.log; exit 1; }
+	HOLD_PORTS=outputs $(OPENROAD) flow/hold_ports.tcl > build/cts/hold_outputs.log 2>&1 || { tail -3 build/cts/hold_outputs.log; exit 1; }
 
 $(GROUTED): build/route/global.sha256
 	$(OPENROAD) flow/global_route.tcl > build/route/global.log 2>&1 || { tail -3 build/route/global.log; exit 1; }

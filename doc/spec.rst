@@ -539,18 +539,24 @@ Hold at FF     placement after the      third pass: +6.8 to -6.7 ps, on       10
                                         to -3.6 ps, on ``rec_`` input paths
 Slew at SS     placement, global        third pass: 255 to 347 ps (36%) on    20%, 30%
                routes                   one weak driver's net                 on routes
-Output hold    placement after the      run C, ``s_axil_rdata`` in ``shift``  35 ps, then
-at FF,         tree; extraction, one    at FF: +3.8 ps in the flow against    15 ps on
-``shift``      corner                   -1.2 ps at sign-off (frozen), +3.6    RVT swaps
-                                        against -1.9 ps (ECO); run D: the
-                                        reference moved 17 ps later
+Port hold at   placement after the      run C, ``s_axil_rdata`` in ``shift``  inputs 30 ps,
+FF             tree; extraction         at FF: +3.8 ps in the flow against    outputs 35 ps,
+                                        -1.2 ps at sign-off (frozen), +3.6    then 15 ps on
+                                        against -1.9 ps (ECO); run D:         RVT swaps
+                                        ``rec_data`` inputs +5.0 ps in the
+                                        flow, -8.7 ps at sign-off
 =============  =======================  ====================================  ==========
 
-The output hold gap comes from the reference of the output delays, the
-register nearest the mean clock arrival: a session with one corner picks
-it among that corner's arrivals, sign-off among all three, and the two
-picks lay 5.5 ps apart on ``clk``; between two routings of the same tree
-(runs C and D) the flow's pick moved by 17 ps. The ``s_axil_`` outputs are
+The port hold gap comes from the reference of the port delays, the
+register nearest the mean clock arrival. Sign-off picks it on extracted
+parasitics; the flow's sessions up to run D read their parasitics after the
+constraints and so picked it without wires, 5.5 ps (run C) to 17 ps (run D)
+from sign-off's pick. On run D's final database, a session that reads the
+parasitics first read the worst ``rec_data`` input hold at FF as -8.53 ps,
+against sign-off's -8.66 ps. The routed sessions now read parasitics
+first; before routing no extraction exists, so the port sessions after the
+tree keep a wider margin: 30 ps on paths from input ports on the flow's
+constraints, 35 ps on output ports in ``shift``. The ``s_axil_`` outputs are
 launched on ``clk_ctl``, whose registers are clocked 55 to 70 ps before the
 mean of ``clk``, and only they come within 50 ps of hold in ``shift``. Their
 hold is therefore repaired with delay cells once the tree is built, in a

@@ -5,17 +5,20 @@
 source flow/settings.tcl
 read_db build/route/$design.odb
 source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-relax_scan_enable
-set_propagated_clock [all_clocks]
-
-# Extracted parasitics of the routed wires
+# Extracted parasitics of the routed wires, read before the constraints:
+# the port delays count from the register nearest the mean clock arrival,
+# which sign-off picks on extracted parasitics (picked without them, the
+# reference of run D lay 13 to 17 ps from sign-off's)
 file mkdir build/eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/eco/routed.spef
 read_spef build/eco/routed.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+relax_scan_enable
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns
 

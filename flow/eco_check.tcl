@@ -13,11 +13,15 @@ foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_sw
   apply_swaps $path
 }
 
+# Parasitics before the constraints: the port delays count from the register
+# nearest the mean clock arrival, which sign-off picks on extracted
+# parasitics (picked without them, the reference of run D lay 13 to 17 ps
+# from sign-off's)
+read_spef build/eco/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 relax_scan_enable
 set_propagated_clock [all_clocks]
-read_spef build/eco/routed.spef
 
 report_worst_slack -max
 report_tns

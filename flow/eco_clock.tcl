@@ -12,10 +12,14 @@ read_liberty [string map {_SS_ _TT_} $hold_eco_lib]
 source flow/eco_swaps.tcl
 apply_swaps build/eco/vt_swaps.txt
 
+# Parasitics before the constraints: the port delays count from the register
+# nearest the mean clock arrival, which sign-off picks on extracted
+# parasitics (picked without them, the reference of run D lay 13 to 17 ps
+# from sign-off's)
+read_spef build/eco/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
-read_spef build/eco/routed.spef
 
 # ============================================================================
 # Slow leaves

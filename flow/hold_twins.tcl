@@ -21,9 +21,10 @@ proc hold_twin {inst} {
 #
 # Paths to output ports may be given a margin of their own. Their output
 # delays count from the register nearest the mean clock arrival, which a
-# session with one corner picks apart from sign-off, whose pick holds at
-# every corner: in run C the flow read s_axil_rdata[31] in shift mode at FF
-# 4.9 ps (frozen) and 5.5 ps (ECO) better than sign-off did.
+# session that reads its parasitics after the constraints picks apart from
+# sign-off: in run C the flow read s_axil_rdata[31] in shift mode at FF
+# 4.9 ps (frozen) and 5.5 ps (ECO) better than sign-off did. The sessions
+# now read parasitics first, and the margin stays for what is left.
 proc hold_twin_swaps {margin_ps label {port_margin_ps ""} {rounds 6}} {
   set swaps {}
   for {set round 0} {$round < $rounds} {incr round} {

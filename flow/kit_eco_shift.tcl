@@ -22,16 +22,19 @@ check_timing_views
 # the s_axil_ outputs, launched by its registers, are held against the mean
 # arrival of clk: their output hold at FF is seen only with the shift
 # mode's constraints. Twins share the layout, so the swaps need no routing.
+# Parasitics before the constraints: the port delays count from the register
+# nearest the mean clock arrival, which sign-off picks on extracted
+# parasitics (picked without them, the reference of run D lay 13 to 17 ps
+# from sign-off's)
+read_spef $kit_eco_dir/route/updated.spef
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-read_spef $kit_eco_dir/route/updated.spef
 set figures_before [timing_figures]
 report_worst_slack -min
 
-# Output ports get a wider margin, for the gap between the flow's
-# one-corner reading of their output delays and sign-off's, as in the
-# frozen flow's hold ECO
+# Output ports get a wider margin, for the gap between the flow's reading
+# of their output delays and sign-off's, as in the frozen flow's hold ECO
 set swaps [hold_twin_swaps $eco_hold_margin_ps "kit_eco shift" [expr {$eco_hold_margin_ps + 10}]]
 set figures_after [timing_figures]
 report_worst_slack -min

@@ -24,10 +24,14 @@ read_db $database
 source flow/kit_eco_load.tcl
 check_timing_views
 
+# Parasitics before the constraints: the port delays count from the register
+# nearest the mean clock arrival, which sign-off picks on extracted
+# parasitics (picked without them, the reference of run D lay 13 to 17 ps
+# from sign-off's)
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 sta::find_timing -full_update
 
 # ============================================================================
