@@ -251,6 +251,68 @@ far pins came down from 419.3 to 324.9 ps but not under the limit, and the
 ECO's hold repair, like the frozen flow's, times the functional constraints
 only.
 
+Run D: clean checkout at ``6b0ce32``
+====================================
+
+Commit ``6b0ce32`` wrote a fix for each of run C's three open items, each
+tried first on run C's own databases:
+
+* Slew net: run C's net (``BUFx12f``, 33 loads over 103 um, 419 ps) was a
+  long wire repaired in global routing whose middle buffer the timing
+  repair's buffer removal took out after that round's design repair; a
+  design repair of run C's ``global.odb`` found the net again at once. The
+  timing repair now keeps buffers, and a last round repairs design rules
+  alone.
+* Shift-mode output hold: the routed hold ECO runs a second FF session on
+  the ``shift`` constraints (23 RVT swaps on run C's database, every
+  ``s_axil_`` output then at least 15 ps in the flow).
+* Idle clock buffer: the removal walks up the tree (on run C's placement
+  five buffers went, ``clkbuf_5_5_0`` in the second pass).
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a new worktree with
+an empty build folder. Synthesis to placement reproduced run C's placed
+database bit for bit. Global routing read -8.7 ps of setup after the last
+round (+8.5 ps after round 2; the design-only round added 63 buffers on
+62 long wires, three of them in a row on the worst path) and left 0 slew
+and 0 capacitance violations on global routes. Detailed routing took 33
+minutes with 0 violations. Extraction read -24.9 ps of setup, which 10 SLVT
+swaps brought to +0.7 ps; no pin was over the slew limit.
+
+The figures script passed every figure at every corner (``clk`` 336.7,
+274.1 and 242.7 ps, skew 58.7, 50.8 and 48.4 ps; ``clk_ctl`` at most
+232.8 ps; no clock net without parasitics; SLVT 1.92%; utilization 51.26%).
+The frozen sign-off ended in SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed    pending/*: nothing fails under the pending row dedup_engine:electrical: remove the row
+   OPEN  slack        32 of 36 items passed    hold/func/FF: -0.008657 ns, rec_data[48] to u_record_ingress.skid_record[48]_reg/D; 130 of 36631 endpoints miss
+   FAIL  clocks       14 of 16 items passed    slew/func/TT: 66.742 ps (at most 60), u_leaf_reader.g_way[2].slot_data[2][28]_reg/CLK; 3 of 17702 pins over
+   SIGNOFF FAIL dedup_engine (not signed off): 25 passed; failed: clocks, electrical; open: slack
+
+The slew net and the output hold of ``shift`` were closed: slew peaked at
+274.8 ps and output hold in ``shift`` at FF was +9.1 ps. Two new misses
+came up, each traced to its cause:
+
+* Input hold at FF, -8.7 ps on 130 ``rec_data`` paths (and -4.0 ps on 3
+  at TT), which the flow's routed hold ECO had read at +5.0 ps. The port
+  delays count from the register nearest the mean clock arrival
+  (``at_mean_arrival``). Sign-off picks that register on extracted
+  parasitics; every session of the flow read its SPEF after its SDC and so
+  picked it without wires. A session on run D's final database that reads
+  the SPEF first read the same path at -8.53 ps, against sign-off's -8.66
+  ps. The same misplaced reference had made the flow read the ``s_axil_``
+  outputs 17 ps worse than in run C.
+* Clock pin slew at TT, 66.7 ps on 3 pins of one leaf. That leaf (30 sinks
+  over 49 um, ``BUFx12f``, at the same place as in run C) got 98 um of
+  wire, mostly on M2 and M3, against 65 um in run C (18.0 fF of wire
+  against 11.8 fF); the tree's other leaves stayed under 58.5 ps.
+
+The run was stopped after the frozen sign-off, before the kit ECO, so that
+run E could start; the scan shift of run D did not finish and the reset
+check of run D was not run (the RTL is the same as run C's, whose check
+passed).
+
 What was not run
 ================
 

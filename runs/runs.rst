@@ -23,7 +23,8 @@ insertion delay, and runs 22 and 23 the fourth pass, stopped after global
 routing. Runs 24 to 26 are run A, the first clean-checkout run of ``make
 signoff``, runs 27 to 29 run C, its restart from the clock tree, and run 30 (kit ECO)
 the sign-off of the kit-update ECO of run C's database, on the updated
-extraction.
+extraction. Runs 31 to 33 are run D, the second clean-checkout run, stopped
+after the frozen sign-off.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -58,4 +59,7 @@ extraction.
 28  c7462fb   glob. route  -7.0      -13          +11.5      0          8               26,469       07_release
 29  c7462fb   sign-off     +1.0      0            -1.2       0     0    8     102,181   26,253       07_release
 30  c7462fb   kit ECO      +4.4      0            -1.9       0     0    8     102,208   26,255       07_release
+31  6b0ce32   clock tree   +16.1     0            +7.6                  8               26,048       07_release
+32  6b0ce32   glob. route  -8.7      -17          +14.1      0          8               26,429       07_release
+33  6b0ce32   sign-off     +0.7      0            -8.7       0     0    8     101,743   26,213       07_release
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
