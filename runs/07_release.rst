@@ -313,14 +313,143 @@ run E could start; the scan shift of run D did not finish and the reset
 check of run D was not run (the RTL is the same as run C's, whose check
 passed).
 
+Run E: clean checkout at ``e4910f4``
+====================================
+
+Run E carries run D's fixes and one for each of run D's two new misses:
+
+* Port delays' reference: every routed session of the flow and of the kit
+  ECO reads its parasitics before its constraints, as sign-off does. Before
+  routing there is no extraction, so after the functional hold repair two
+  sessions repair the ports alone (``flow/hold_ports.tcl``): paths from
+  input ports on the flow's constraints with 30 ps of margin, and output
+  ports on the ``shift`` constraints with 35 ps.
+* Clock leaves: a leaf whose sinks span more than 45 um (was 80 um) is
+  split in two, so that a leaf's wire stays short even where the router
+  takes it on M2 and M3.
+
+The run started at ``3becbd7`` in a new worktree with an empty build folder
+and was restarted at ``e4910f4`` from the hold stage, once run D's
+sign-off had shown the reference fault; synthesis to the clock tree are the
+same at both commits, and make reused them by content, so the build equals
+one from an empty folder at ``e4910f4``. ``signoff/pending`` was emptied at
+``405b2c7`` before the sign-offs started; nothing that the flow reads
+changed between the two commits.
+
+The tree split 10 register leaves and 2 control-clock leaves, and put 17
+wide leaves on ``BUFx12f``. Hold repair inserted 3,259 delay cells in the
+functional session, then 560 on paths from input ports (worst +9.3 to
++30.0 ps on estimates) and 25 on output ports in ``shift`` (+5.9 to +36.1
+ps). Global routing read -16.9 ps of setup after the design-only round
+(+5.5 ps after round 2) and left 0 slew and 0 capacitance violations.
+
+Detailed routing took 34 minutes with 0 violations. Extraction read -27.9
+ps of setup (TNS -866 ps), which 21 SLVT swaps brought to +0.35 ps; no pin
+was over the slew limit. The routed hold ECO, now reading parasitics first,
+read -18.4 ps at FF in ``func`` and left -6.73 ps after 24 RVT swaps, on one
+path; in ``shift`` no output came within its 15 ps margin, so it swapped
+nothing. The clock stage found one slow leaf at 72.7 ps.
+
+=================  =================  =================  ====================================
+Stage              Run D              Run E              Note (run E)
+=================  =================  =================  ====================================
+Clock tree         +16.1 ps           +15.6 ps           setup after repair, estimates
+Hold at FF         +7.6 ps            +6.4 ps            3,259 delay cells, then 560 and 25
+                                                         on the ports' paths
+Global route       -8.7 ps            -16.9 ps           +5.5 ps after round 2; TNS -105 ps
+Detailed route     0 violations       0 violations       34 minutes
+Extracted setup    -24.9 ps           -27.9 ps           21 SLVT swaps, +0.35 ps after them
+Extracted hold     -2.7 ps            -18.4 ps           24 RVT swaps, -6.73 ps left
+Clock pin slew TT  66.7 ps            72.7 ps            one leaf each, 30 RVT flops on it
+Slew at SS         0 pins             0 pins
+=================  =================  =================  ====================================
+
+The figures script passed every figure at every corner: ``clk`` 334.7,
+272.0 and 240.2 ps, skew 53.1, 45.2 and 42.4 ps; ``clk_ctl`` at most 236.6
+ps; no clock net without parasitics; SLVT 1.91%; utilization 51.48%. The
+scan shift passed on all 16 chains (208 s) and the reset check passed.
+
+The frozen sign-off (``--record``) ended in SIGNOFF FAIL with 26 checks
+passed; ``electrical`` (slew at most 268.9 ps), ``equiv``, ``rtl``,
+``gatesim`` (24 of 24), ``lvs``, ``drc``, ``routing``, ``ir`` (1.88%) and
+``power`` (90.3 mW) among them:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed    hold/func/FF: -0.006729 ns, u_leaf_bank3.wdata_q[94]_reg/QN to u_leaf_bank3.u_macro/wd_in[94]; 1 of 36631 endpoints miss
+   FAIL  clocks       14 of 16 items passed    slew/func/TT: 72.723 ps (at most 60), fetch_r_data[456]_reg/CLK; 9 of 17702 pins over
+   SIGNOFF FAIL dedup_engine (not signed off): 26 passed; failed: slack, clocks
+
+* The ``rec_data`` input hold and the ``shift`` output hold are met: the
+  flow's reading of the ports now equals sign-off's, and the ports' own
+  repair before routing left them clear.
+* ``slack``: one SRAM data input misses hold at FF by 6.7 ps, the same
+  figure in the flow's routed ECO (-6.73 ps) and at sign-off (-6.729 ps).
+  The path met hold on placement estimates (the stage's worst was +6.4 ps)
+  and lost at least 13 ps to routing; the
+  frozen flow's routed ECO swaps Vt twins only and had none left on the
+  path. A delay cell and an incremental route would mend it, as the kit ECO
+  did on its database (below); the frozen flow has no such stage.
+* ``clocks``: one leaf (``clkbuf_leaf_502``, 30 sinks over 43 um, below the
+  45 um split bound) got 16.7 fF of wire, most of it on M2 and M3, and 72.7
+  ps at TT on 9 pins, though the tree's other 602 leaves stayed under 58.5
+  ps. Runs C, D and E each routed a different leaf of 30 sinks over 40 to
+  50 um above 11.8 fF, so such leaves are one detour from the limit. Leaves
+  of fewer sinks (a cluster size of 20 rather than 30) or a leaf split from
+  about 35 um would leave room; neither was run.
+
+Run E: kit-update ECO and its sign-off
+======================================
+
+``make signoff`` went on from run E's final database to the kit-update
+ECO, its reports, the ECO's sign-off with ``--record``, its scan shift, its
+figures on the updated views and the hand-off views of both databases. The
+kit's query found 0 banned instances. The following table gives the worst
+figures before and after the ECO (``build/kit_eco/reports/summary.rpt``).
+
+==================================  ==========  ==========
+Figure                              Before      After
+==================================  ==========  ==========
+Setup at SS, updated (ps)           -32.74      +3.49
+Hold at FF, updated (ps)            -6.32       +5.75
+Hold at FF, kit's rules (ps)        -6.73       +5.61
+Clock pin slew at TT, updated (ps)  79.28       56.96
+Clock pin slew at TT, kit's (ps)    72.72       50.88
+Pins over the slew limit            0           0
+==================================  ==========  ==========
+
+The clock stage gave the slow leaf's buffer the next size
+(``BUFx12f`` to ``BUFx16f``) and routed its net again, which took the leaf
+from 79.3 to 57.0 ps. The setup stage added 4 cells, resized 11 and made
+111 Vt swaps; the hold stage added one delay cell on the SRAM data input
+that the frozen design misses; the trim stage made 6 SLVT swaps and the
+shift stage none. 316 nets were routed again with 0 violations in 18
+minutes. The figures script on the ECO's database read ``clk`` 340.7,
+277.0 and 244.8 ps with skew 54.6, 46.5 and 42.6 ps, ``clk_ctl`` 242.0 ps
+at most, SLVT 2.02% and utilization 51.48%, and passed. The scan shift
+passed on every chain of the ECO netlist (206 s), and the hand-off views of
+both databases were written and read back (11 of 11 and 12 of 12 steps).
+
+The ECO's sign-off ended in **SIGNOFF PASS** with 29 checks passed, among
+them ``frozen`` (5 of 5: ports, logic, pins, pin order, outline),
+``slack`` (36 of 36; setup +3.49 ps at SS, hold +5.75 ps at FF, output
+hold in ``shift`` +24.0 ps), ``clocks`` (56.96 ps at TT), ``electrical``,
+``rtl``, ``equiv``, ``gatesim`` (24 of 24), ``drc``, ``lvs``, ``routing``
+and ``ir`` (1.89%):
+
+.. code-block:: text
+
+   SIGNOFF PASS dedup_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 What was not run
 ================
 
-* ``signoff run --release`` was not run for either configuration, since
-  neither signs off.
-* Run C reused run A's synthesis to placement in the same worktree (their
-  inputs are equal by content); no run went from an empty build folder to
-  both sign-offs at one commit.
-* The flow's fixes for the three open items were not written: a hold ECO
-  that also times the ``shift`` constraints, the cause of the slew net, and
-  an idle-buffer removal that walks up the tree.
+* ``signoff run --release`` was not run for either configuration: the
+  frozen design does not sign off, and a release run of the ECO
+  configuration alone (about 45 minutes) did not fit the session's time.
+* Run D was stopped after its frozen sign-off; its kit ECO, scan shift and
+  reset check were not run.
+* The frozen flow has no routed repair that inserts cells: the SRAM input
+  hold and the leaf's clock pin slew of run E are left to the kit ECO,
+  whose stages mend both in its own database. A smaller leaf (cluster size
+  or split bound) was not tried.

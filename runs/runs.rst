@@ -24,7 +24,8 @@ routing. Runs 24 to 26 are run A, the first clean-checkout run of ``make
 signoff``, runs 27 to 29 run C, its restart from the clock tree, and run 30 (kit ECO)
 the sign-off of the kit-update ECO of run C's database, on the updated
 extraction. Runs 31 to 33 are run D, the second clean-checkout run, stopped
-after the frozen sign-off.
+after the frozen sign-off, and runs 34 to 37 run E, the third, with the kit
+ECO's sign-off as run 37.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -62,4 +63,8 @@ after the frozen sign-off.
 31  6b0ce32   clock tree   +16.1     0            +7.6                  8               26,048       07_release
 32  6b0ce32   glob. route  -8.7      -17          +14.1      0          8               26,429       07_release
 33  6b0ce32   sign-off     +0.7      0            -8.7       0     0    8     101,743   26,213       07_release
+34  e4910f4   clock tree   +15.6     0            +6.4                  8               26,157       07_release
+35  e4910f4   glob. route  -16.9     -105         +21.0      0          8               26,544       07_release
+36  e4910f4   sign-off     +0.4      0            -6.7       0     0    8     102,827   26,328       07_release
+37  e4910f4   kit ECO      +3.5      0            +5.7       0     0    8     102,832   26,328       07_release
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
