@@ -107,3 +107,9 @@ min    = 0.9
 figure = "die_area_um2"
 min    = 53581.0
 max    = 53582.0
+
+# Power on the sustained workload, release 1.1: at least 15% below release
+# 1.0's 90.26 mW
+[[goal]]
+figure = "power_mw"
+max    = 76.0
