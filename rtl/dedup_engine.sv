@@ -324,17 +324,18 @@ module dedup_engine #(
   );
 
   insertion_sorter u_insertion_sorter (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (ingress_valid),
-    .in_ready   (ingress_ready),
-    .in_record  (ingress_record),
-    .in_last    (ingress_last),
-    .flush      (sorter_flush),
-    .out_valid  (sorter_valid),
-    .out_ready  (sorter_ready),
-    .out_record (sorter_record),
-    .idle       (sorter_idle)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .in_valid    (ingress_valid),
+    .in_ready    (ingress_ready),
+    .in_record   (ingress_record),
+    .in_last     (ingress_last),
+    .flush       (sorter_flush),
+    .out_valid   (sorter_valid),
+    .out_ready   (sorter_ready),
+    .out_record  (sorter_record),
+    .idle        (sorter_idle)
   );
 
   // --------------------------------------------------------------------------
@@ -438,13 +439,14 @@ module dedup_engine #(
   );
 
   sram_256x128 u_stage (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (stage_ce),
-    .we    (stage_we),
-    .addr  (stage_addr),
-    .wdata (stage_wdata),
-    .rdata (stage_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (stage_ce),
+    .we          (stage_we),
+    .addr        (stage_addr),
+    .wdata       (stage_wdata),
+    .rdata       (stage_rdata)
   );
 
   // --------------------------------------------------------------------------
@@ -508,43 +510,47 @@ module dedup_engine #(
   );
 
   sram_256x128 u_leaf_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[7:0]),
-    .wdata (bank_wdata[127:0]),
-    .rdata (bank_rdata[127:0])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[7:0]),
+    .wdata       (bank_wdata[127:0]),
+    .rdata       (bank_rdata[127:0])
   );
 
   sram_256x128 u_leaf_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[15:8]),
-    .wdata (bank_wdata[255:128]),
-    .rdata (bank_rdata[255:128])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[15:8]),
+    .wdata       (bank_wdata[255:128]),
+    .rdata       (bank_rdata[255:128])
   );
 
   sram_256x128 u_leaf_bank2 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[23:16]),
-    .wdata (bank_wdata[383:256]),
-    .rdata (bank_rdata[383:256])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_addr[23:16]),
+    .wdata       (bank_wdata[383:256]),
+    .rdata       (bank_rdata[383:256])
   );
 
   sram_256x128 u_leaf_bank3 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[31:24]),
-    .wdata (bank_wdata[511:384]),
-    .rdata (bank_rdata[511:384])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_addr[31:24]),
+    .wdata       (bank_wdata[511:384]),
+    .rdata       (bank_rdata[511:384])
   );
 
   leaf_reader #(
@@ -552,6 +558,7 @@ module dedup_engine #(
   ) u_leaf_reader (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .start           (fetch_start),
     .run_length      (run_length),
     .run_count       (run_count),
@@ -663,13 +670,14 @@ module dedup_engine #(
   );
 
   sram_64x256 u_verify_line (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (line_ce),
-    .we    (line_we),
-    .addr  (line_addr),
-    .wdata (line_wdata),
-    .rdata (line_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (line_ce),
+    .we          (line_we),
+    .addr        (line_addr),
+    .wdata       (line_wdata),
+    .rdata       (line_rdata)
   );
 
   // --------------------------------------------------------------------------
@@ -744,23 +752,25 @@ module dedup_engine #(
   );
 
   sram_256x128 u_dirty0 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (dirty0_ce),
-    .we    (dirty0_we),
-    .addr  (dirty0_addr),
-    .wdata (dirty0_wdata),
-    .rdata (dirty0_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (dirty0_ce),
+    .we          (dirty0_we),
+    .addr        (dirty0_addr),
+    .wdata       (dirty0_wdata),
+    .rdata       (dirty0_rdata)
   );
 
   sram_256x128 u_dirty1 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (dirty1_ce),
-    .we    (dirty1_we),
-    .addr  (dirty1_addr),
-    .wdata (dirty1_wdata),
-    .rdata (dirty1_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .ce          (dirty1_ce),
+    .we          (dirty1_we),
+    .addr        (dirty1_addr),
+    .wdata       (dirty1_wdata),
+    .rdata       (dirty1_rdata)
   );
 
   command_issue u_command_issue (

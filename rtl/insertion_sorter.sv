@@ -4,6 +4,7 @@
 module insertion_sorter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_record,
@@ -44,6 +45,18 @@ module insertion_sorter (
   assign in_tag    = head_closed;
   assign flip      = pop & (~entry_valid[1] | entry_tag[1]);
   assign close_run = (insert & (in_last | (fill_count == 5'd31))) | (flush & (insert | (fill_count != 5'd0)));
+
+  // Record clock
+  // Entries move only with an insert or a pop, so the array's clock runs
+  // while a record waits at the input or the sorter holds one.
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (in_valid | entry_valid[0]),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
 
   // Broadcast compare
   assign above[ENTRIES] = 1'b1;
@@ -104,7 +117,7 @@ module insertion_sorter (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge record_clk) begin
       if (take_new)
         entry_record[i] <= in_record;
       else if (take_neighbor)

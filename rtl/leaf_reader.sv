@@ -6,6 +6,7 @@ module leaf_reader #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_enable,
   input  logic                     start,
   input  logic [24:0]              run_length,
   input  logic [19:0]              run_count,
@@ -362,9 +363,27 @@ module leaf_reader #(
     end
 
     // Queue data
-    always_ff @(posedge clk) begin
-      if (return_valid)
-        slot_data[return_slot] <= return_data;
+    // Each slot is clocked only in the cycle that a word returns for it
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic         slot_write;
+      logic         slot_clk;
+      logic [127:0] slot_word;
+
+      assign slot_write = return_valid & (return_slot == 2'(slot));
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (slot_write)
+          slot_word <= return_data;
+      end
+
+      assign slot_data[slot] = slot_word;
     end
 
     // Head register

@@ -5,6 +5,7 @@
 module sram_256x128 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -19,6 +20,35 @@ module sram_256x128 (
   logic         read_q;
   logic [127:0] macro_rdata;
 
+  // Clock gates
+  // The input registers load only with an access, the macro is clocked
+  // only in the cycle that it performs one, and the read data register only
+  // in the cycle after a read. Shift clocks all of them.
+  logic input_clk;
+  logic macro_clk;
+  logic output_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce_q),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
   // Input registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -28,7 +58,7 @@ module sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
@@ -40,7 +70,7 @@ module sram_256x128 (
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q)
   );
 
@@ -54,7 +84,7 @@ module sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (read_q) begin
       rdata <= macro_rdata;
     end

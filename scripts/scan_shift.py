@@ -20,9 +20,11 @@ CHAINS      = 16
 THREADS     = 4
 SYNCS       = ("u_core_reset_sync.", "u_ctl_reset_sync.")
 REPO_MODELS = {
-    "ICGx1_ASAP7_75t_L": "tb/models/icg_cell.sv",
-    "fakeram_256x128":   "tb/models/fakeram_256x128.sv",
-    "fakeram7_64x256":   "tb/models/fakeram7_64x256.sv",
+    "ICGx1_ASAP7_75t_L":    "tb/models/icg_cell.sv",
+    "ICGx5_ASAP7_75t_SL":   "tests/models/icg_cells.sv",
+    "ICGx8DC_ASAP7_75t_SL": "tests/models/icg_cells.sv",
+    "fakeram_256x128":      "tb/models/fakeram_256x128.sv",
+    "fakeram7_64x256":      "tb/models/fakeram7_64x256.sv",
 }
 VT_LIBS     = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 LIB_GROUPS  = ("AO_{vt}_SS_nldm_211120.lib.gz",

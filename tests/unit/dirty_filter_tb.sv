@@ -123,23 +123,25 @@ module dirty_filter_tb;
   );
 
   sram_256x128 u_dirty0 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (d0_ce),
-    .we    (d0_we),
-    .addr  (d0_addr),
-    .wdata (d0_wdata),
-    .rdata (d0_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .ce          (d0_ce),
+    .we          (d0_we),
+    .addr        (d0_addr),
+    .wdata       (d0_wdata),
+    .rdata       (d0_rdata)
   );
 
   sram_256x128 u_dirty1 (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (d1_ce),
-    .we    (d1_we),
-    .addr  (d1_addr),
-    .wdata (d1_wdata),
-    .rdata (d1_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .ce          (d1_ce),
+    .we          (d1_we),
+    .addr        (d1_addr),
+    .wdata       (d1_wdata),
+    .rdata       (d1_rdata)
   );
 
   initial clk = 1'b0;

@@ -21,17 +21,18 @@ module insertion_sorter_tb;
   logic        idle;
 
   insertion_sorter u_dut (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_record  (in_record),
-    .in_last    (in_last),
-    .flush      (flush),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .out_record (out_record),
-    .idle       (idle)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_record   (in_record),
+    .in_last     (in_last),
+    .flush       (flush),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_record  (out_record),
+    .idle        (idle)
   );
 
   initial clk = 1'b0;

@@ -35,6 +35,7 @@ module leaf_reader_tb;
   leaf_reader #(.MERGE_WAYS(MERGE_WAYS)) u_dut (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .start           (start),
     .run_length      (run_length),
     .run_count       (run_count),
@@ -57,12 +58,13 @@ module leaf_reader_tb;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_256x128 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[8*bank +: 8]),
-      .wdata (bank_wdata[128*bank +: 128]),
-      .rdata (bank_rdata[128*bank +: 128])
+      .clk         (clk),
+      .test_enable (1'b0),
+      .ce          (bank_ce[bank]),
+      .we          (bank_we[bank]),
+      .addr        (bank_addr[8*bank +: 8]),
+      .wdata       (bank_wdata[128*bank +: 128]),
+      .rdata       (bank_rdata[128*bank +: 128])
     );
   end
 

@@ -71,13 +71,14 @@ module run_writer_tb;
   );
 
   sram_256x128 u_stage (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (stage_ce),
-    .we    (stage_we),
-    .addr  (stage_addr),
-    .wdata (stage_wdata),
-    .rdata (stage_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .ce          (stage_ce),
+    .we          (stage_we),
+    .addr        (stage_addr),
+    .wdata       (stage_wdata),
+    .rdata       (stage_rdata)
   );
 
   initial clk = 1'b0;

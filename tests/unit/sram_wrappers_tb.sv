@@ -80,9 +80,9 @@ module sram_wrapper_check #(
   logic [DATA_BITS-1:0] rdata;
 
   if (DATA_BITS == 128) begin : g_wide
-    sram_256x128 u_dut (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
+    sram_256x128 u_dut (.clk(clk), .rst(rst), .test_enable(1'b0), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
   end else begin : g_narrow
-    sram_64x256 u_dut (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
+    sram_64x256 u_dut (.clk(clk), .rst(rst), .test_enable(1'b0), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
   end
 
   // Contents as written, and reads by the cycle their data must show

@@ -75,13 +75,14 @@ module verify_unit_tb;
   );
 
   sram_64x256 u_verify_line (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (vb_ce),
-    .we    (vb_we),
-    .addr  (vb_addr),
-    .wdata (vb_wdata),
-    .rdata (vb_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .ce          (vb_ce),
+    .we          (vb_we),
+    .addr        (vb_addr),
+    .wdata       (vb_wdata),
+    .rdata       (vb_rdata)
   );
 
   initial clk = 1'b0;
