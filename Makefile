@@ -82,7 +82,7 @@ build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
 	$(stamp)
 build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                         flow/eco_swaps.tcl flow/hold_twins.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
+                         flow/edits.tcl flow/hold_twins.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
 	$(stamp)
 build/eco_route/inputs.sha256: $(ECO) flow/extract.tcl flow/eco_leaf.tcl flow/eco_delay.tcl flow/eco_route.tcl flow/edits.tcl \
                                $(SETTINGS) $(SDC) FORCE

@@ -458,11 +458,23 @@ and so in turn is its parent once that drives nothing. A leaf whose sinks span m
 than 45 um, on either clock, and has at least four sinks is split in two along
 its longer side, each half
 on a leaf buffer at its centre fed like the first. A leaf whose sinks span more than 40 um (half-perimeter)
-gets ``BUFx12f`` in place of ``BUFx8``. SRAM clock pins are held off the
-clock while the tree is built. Each SRAM then gets a leaf buffer of its own
-(``BUFx12f``, SLVT) beside its clock pin, fed from the same net as the
-nearest leaf buffer of the register tree. The SRAM clock so passes as many
-buffers as a register's, and its 25 fF pin loads no register leaf.
+gets ``BUFx12f`` in place of ``BUFx8``.
+
+Clock gates stand at the depth of a leaf buffer (section 4.1). While the
+tree is built, every gate but the control clock's is off the clock and the
+flops of each register group are on it directly, so the tree builder sees
+the same sinks as without gates. Once the leaves are fixed as above, the
+gated flops below each branch buffer are handed to copies of their gate
+(``ICGx5``, or ``ICGx8DC`` above 20 flops, SLVT), at most 30 flops within a
+45 um span each. A copy is fed from the branch's net and placed among its
+flops, so a gated flop passes as many stages as a free one. A leaf buffer
+left without flops is removed. A branch net that ends with more than 12
+loads is split by location, and each further part gets a buffer of the
+branch's cell, fed from the nearest buffer of the level above that drives at
+most six loads. Each SRAM's gate (``ICGx8DC``) stands beside its clock pin,
+outside the macro's halo, fed from the same net as the nearest leaf buffer.
+The SRAM clock so passes as many stages as a register's, and its 25 fF pin
+loads no register leaf.
 
 The following table gives the delay budget at SS from the ``clk`` port to a
 register's clock pin. The measured column is the latest arrival along one

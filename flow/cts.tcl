@@ -17,22 +17,64 @@ set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
 # ============================================================================
-# SRAM clock pins
+# Clock gates held back
 # ============================================================================
-# The tree builder puts macros on a tree of their own that arrives well
-# before the registers. The SRAM clock pins are taken off the clock now and
-# hung on the register tree once it is built.
-set sram_pins {}
+# The tree builder would hang each gate below a leaf buffer, one stage
+# deeper than the flops. Every gate but the control clock's is taken off the
+# clock while the tree is built, and a register group's flops are put on the
+# clock directly, so that the tree is built over the same sinks as without
+# gates. Once it stands, the flops of each leaf are handed back to copies of
+# their gates, which hang where the leaf buffer does.
+set sram_gates {}
+set register_gates {}
+set gate_of {}
+set register_master [[ord::get_db] findMaster $gate_cell]
+set strong_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm $sram_clock_pin]
-  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
-    error "[$inst getName] has no $sram_clock_pin pin on clk"
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq $control_clock_gate} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $clock_net} {
+    error "clock gate [$inst getName] is not on clk"
   }
   $pin disconnect
-  lappend sram_pins $pin
+  set loads {}
+  set drives_macro 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lappend loads $load
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} {
+    if {[llength $loads] != 1} {
+      error "SRAM clock gate [$inst getName] has [llength $loads] loads"
+    }
+    $inst swapMaster $strong_gate_master
+    lappend sram_gates $inst
+    continue
+  }
+  if {[llength $loads] == 0} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  $inst swapMaster $register_master
+  lappend register_gates $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $clock_net
+    dict set gate_of [[$load getInst] getName] $inst
+  }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins held back"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm $sram_clock_pin] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [lsearch -exact $sram_gates [$driver getInst]] < 0} {
+    error "[$inst getName] has no clock gate of its own on $sram_clock_pin"
+  }
+}
+puts "cts: [llength $sram_gates] SRAM gates and [llength $register_gates] register gates held back,\
+  [dict size $gate_of] gated flops put on the clock"
 
 # ============================================================================
 # Trunk
@@ -375,59 +417,280 @@ foreach leaf [concat $leaves $gate_leaves] {
 puts "cts: $widened wide leaves on $tree_wide_leaf_buffer"
 
 # ============================================================================
-# SRAM clock pins on the register tree
+# Clock gates on the register tree
 # ============================================================================
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer of the core tree. The SRAM clock then
-# passes as many buffers as a flop's, and its 25 fF pin does not load a leaf
-# net: hung on the leaf itself, as in the first full pass, it slowed the
-# clock edge of the leaf's flops past the 60 ps limit at TT.
-set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
-if {$sram_master eq "NULL"} {
-  error "no cell $sram_clock_buffer"
-}
-set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
-set gap [expr {round(1.0 * $units)}]
-set sram_index 0
-foreach pin $sram_pins {
-  set macro [$pin getInst]
-  set box [$macro getBBox]
-  lassign [$pin getAvgXY] found pin_x pin_y
+# The gated flops below one branch buffer go to copies of their gates, fed
+# from the branch's net like its leaf buffers and placed among their flops,
+# so a gated flop passes as many stages as a free one. Each gate's flops
+# there are split by location into copies of at most a leaf's size and
+# span. Handed back leaf by leaf instead, the flops of up to six gates that
+# placement mixes in one leaf made 1,189 copies of 6 flops on average, and
+# split over the whole die the copies hung on distant branches and came
+# 8 ps later. A leaf buffer left without flops goes. A copy with more than
+# two thirds of a leaf's flops takes the stronger cell.
+proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
-  if {$feed eq "NULL"} {
-    error "leaf [$best getName] has no input net"
+  return [list $best $best_distance]
+}
+
+# Items {object x y} in the given number of groups of near-equal size, by
+# halving along the longer spread
+proc split_by_location {items parts} {
+  if {$parts <= 1} {
+    return [list $items]
   }
-  # The buffer stands outside the halo, level with the pin, on the macro's
-  # side where the pin lies
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+  set first [expr {$parts / 2}]
+  set count [expr {round(double([llength $items]) * $first / $parts)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$count - 1}]] $first] \
+                 [split_by_location [lrange $sorted $count end] [expr {$parts - $first}]]]
+}
+
+proc item_span {items} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set feeds {}
+foreach leaf $leaves {
+  dict lappend feeds [[$leaf findITerm A] getNet] $leaf
+}
+set span_limit [expr {round($tree_split_leaf_span * $units)}]
+set copies 0
+set emptied 0
+set used {}
+set kept_leaves {}
+dict for {feed feed_leaves} $feeds {
+  set groups {}
+  set pure {}
+  foreach leaf $feed_leaves {
+    set leaf_groups {}
+    set free 0
+    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set name [[$pin getInst] getName]
+      if {[dict exists $gate_of $name]} {
+        dict lappend leaf_groups [dict get $gate_of $name] [list $pin {*}[pin_centre [$pin getInst]]]
+      } else {
+        incr free
+      }
+    }
+    if {$free == 0 && [dict size $leaf_groups] == 1} {
+      lappend pure [list [lindex [dict keys $leaf_groups] 0] [lindex [dict values $leaf_groups] 0] $leaf]
+      continue
+    }
+    dict for {gate members} $leaf_groups {
+      dict lappend groups $gate {*}$members
+    }
+  }
+  # A leaf of one gate's flops alone takes a copy of the gate in its place
+  foreach entry $pure {
+    lassign $entry gate members leaf
+    dict lappend groups $gate [list leaf $leaf $members]
+  }
+  dict for {gate members} $groups {
+    set whole [lsearch -all -inline -index 0 -exact $members leaf]
+    set members [lsearch -all -inline -index 0 -not -exact $members leaf]
+    set clusters {}
+    foreach entry $whole {
+      lappend clusters [lindex $entry 2]
+    }
+    if {[llength $members] > 0} {
+      set parts [expr {int(ceil(double([llength $members]) / $tree_cluster_size))}]
+      while {1} {
+        set split [split_by_location $members $parts]
+        set wide 0
+        foreach cluster $split {
+          if {[item_span $cluster] > $span_limit} {
+            set wide 1
+          }
+        }
+        if {!$wide || $parts >= [llength $members]} break
+        incr parts
+      }
+      set clusters [concat $clusters $split]
+    }
+    foreach cluster $clusters {
+      if {![dict exists $used $gate]} {
+        dict set used $gate 1
+        set copy $gate
+        set output [[$gate findITerm GCLK] getNet]
+      } else {
+        set copy [odb::dbInst_create $block $register_master [$gate getName]_[dict get $used $gate]]
+        set output [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_[dict get $used $gate]]
+        $output setSigType CLOCK
+        [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+        [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+        [$copy findITerm GCLK] connect $output
+        dict incr used $gate
+        incr copies
+      }
+      if {[llength $cluster] > 2 * $tree_cluster_size / 3} {
+        $copy swapMaster $strong_gate_master
+      }
+      [$copy findITerm CLK] connect $feed
+      set sum_x 0
+      set sum_y 0
+      foreach member $cluster {
+        lassign $member pin x y
+        $pin disconnect
+        $pin connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  foreach leaf $feed_leaves {
+    set net [[$leaf findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      [$leaf findITerm A] disconnect
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+      incr emptied
+    } else {
+      lappend kept_leaves $leaf
+    }
+  }
+}
+set leaves $kept_leaves
+foreach gate $register_gates {
+  if {![dict exists $used $gate]} {
+    error "no flop of clock gate [$gate getName] was found on a leaf"
+  }
+}
+dict for {name gate} $gate_of {
+  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "gated flop $name is not behind a copy of its gate"
+  }
+}
+set register_copies {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne $control_clock_gate
+      && [lsearch -exact $sram_gates $inst] < 0} {
+    lappend register_copies $inst
+  }
+}
+puts "cts: [llength $register_gates] register gates in [llength $register_copies] copies, $emptied leaf buffers left without flops removed"
+
+# A branch with copies beside its leaves drove up to 35 loads, which took
+# its buffer from about 20 to 50 ps at SS. A branch net with more than
+# tree_branch_fanout loads is split by location, each further part on a
+# buffer of the branch's own cell. The new buffer is fed from the nearest
+# buffer of the level above that drives fewer than half that many, so the
+# depth stays: fed from the branch's own parent, one level-5 buffer took 11
+# loads and its far ones came 43 ps after its output.
+set uppers {}
+foreach feed [dict keys $feeds] {
+  set upper [[[[[$feed getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+  if {$upper ne "NULL"} {
+    dict set uppers [$upper getInst] 1
+  }
+}
+set uppers [dict keys $uppers]
+proc upper_for {uppers x y limit} {
+  set best ""
+  set best_distance 0
+  foreach crowded {0 1} {
+    foreach upper $uppers {
+      if {!$crowded && [llength [[[$upper findITerm Y] getNet] getITerms]] > $limit} continue
+      lassign [$upper getLocation] upper_x upper_y
+      set distance [expr {abs($upper_x - $x) + abs($upper_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $upper
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  return $best
+}
+set branch_splits 0
+foreach feed [dict keys $feeds] {
+  set loads {}
+  foreach pin [$feed getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [list $pin {*}[pin_centre [$pin getInst]]]
+    }
+  }
+  if {[llength $loads] <= $tree_branch_fanout} continue
+  set branch [[$feed getFirstOutput] getInst]
+  set parent [[$branch findITerm A] getNet]
+  set parts [expr {int(ceil(double([llength $loads]) / $tree_branch_fanout))}]
+  foreach part [lrange [split_by_location $loads $parts] 1 end] {
+    set buffer [odb::dbInst_create $block [$branch getMaster] clkbuf_branch_$branch_splits]
+    set net [odb::dbNet_create $block clkbuf_branch_${branch_splits}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $part {
+      lassign $member pin x y
+      $pin disconnect
+      $pin connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upper [upper_for $uppers $x $y [expr {$tree_branch_fanout / 2}]]
+    [$buffer findITerm A] connect [expr {$upper eq "" ? $parent : [[$upper findITerm Y] getNet]}]
+    incr branch_splits
+  }
+}
+puts "cts: $branch_splits branch buffers added beside crowded branches"
+
+set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+set gap [expr {round(1.0 * $units)}]
+foreach gate $sram_gates {
+  set pin ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin $load
+    }
+  }
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] leaf distance
+  set feed [[$leaf findITerm A] getNet]
+  if {$feed eq "NULL"} {
+    error "leaf [$leaf getName] has no input net"
+  }
+  set width [[$gate getMaster] getWidth]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $halo_x - $gap - [$sram_master getWidth]}]
+    set x [expr {[$box xMin] - $halo_x - $gap - $width}]
   } else {
     set x [expr {[$box xMax] + $halo_x + $gap}]
   }
-  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_index]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clkbuf_sram_${sram_index}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
   puts [format "cts: %s/%s on %s, fed like %s, %.1f um away" [$macro getName] $sram_clock_pin \
-    [$buffer getName] [$best getName] [expr {double($best_distance) / $units}]]
-  incr sram_index
+    [$gate getName] [$leaf getName] [expr {double($distance) / $units}]]
 }
 global_connect
 detailed_placement
+
 
 # ============================================================================
 # Scan chains by clock leaf
@@ -643,6 +906,10 @@ read_sdc constraints/$design.sdc
 relax_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The gate copies load their enable nets, which placement buffered for one
+# gate each
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 report_clock_latency -include_internal_latency > /dev/null
 repair_timing -setup -skip_pin_swap -max_passes $setup_passes -setup_margin $setup_margin_ps

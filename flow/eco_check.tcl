@@ -3,14 +3,14 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/edits.tcl
 read_db build/route/$design.odb
 read_lef $hold_eco_lef
 source flow/load.tcl
 read_liberty $hold_eco_lib
 
-source flow/eco_swaps.tcl
 foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt build/eco/hold_shift_swaps.txt} {
-  apply_swaps $path
+  apply_twin_swaps $path eco
 }
 
 # Parasitics before the constraints: the port delays count from the register

@@ -3,14 +3,14 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/edits.tcl
 read_db build/route/$design.odb
 read_lef $hold_eco_lef
 set timing_corner TT
 source flow/load.tcl
 read_liberty [string map {_SS_ _TT_} $hold_eco_lib]
 
-source flow/eco_swaps.tcl
-apply_swaps build/eco/vt_swaps.txt
+apply_twin_swaps build/eco/vt_swaps.txt eco
 
 # Parasitics before the constraints: the port delays count from the register
 # nearest the mean clock arrival, which sign-off picks on extracted
@@ -28,18 +28,10 @@ set_propagated_clock [all_clocks]
 # whose slowest clock pin comes within the margin of the limit gets RVT
 # twins for all of its LVT flops. The hold and check sessions that follow
 # hold those flops' paths to hold at FF and setup at SS.
-proc clock_slew {pin} {
-  set worst 0.0
-  foreach property {slew_max_rise slew_max_fall} {
-    set worst [expr {max($worst, [get_property $pin $property])}]
-  }
-  return $worst
-}
-
 set target [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]
 set leaves {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[clock_slew $pin] > $target} {
+  if {[pin_slew $pin] > $target} {
     dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
   }
 }
@@ -53,7 +45,7 @@ foreach net_name [dict keys $leaves] {
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
     set cell [get_lib_cells -quiet */$twin]
     if {$cell eq ""} continue
-    lappend swaps [[sta::sta_to_db_inst $inst] getName] $twin
+    lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $twin]
     replace_cell $inst $cell
   }
 }
@@ -61,17 +53,13 @@ foreach net_name [dict keys $leaves] {
 set worst 0.0
 set over 0
 foreach pin [get_pins -hierarchical */CLK] {
-  set slew [clock_slew $pin]
+  set slew [pin_slew $pin]
   set worst [expr {max($worst, $slew)}]
   if {$slew > $target} {
     incr over
   }
 }
 puts [format "eco: %d slow leaves, %d RVT flops, worst clock pin slew %.2f ps, %d pins above %.1f ps" \
-  [dict size $leaves] [expr {[llength $swaps] / 2}] $worst $over $target]
+  [dict size $leaves] [llength $swaps] $worst $over $target]
 
-set list [open build/eco/clock_swaps.txt w]
-foreach {name twin} $swaps {
-  puts $list [list $name $twin]
-}
-close $list
+write_swap_list build/eco/clock_swaps.txt $swaps

@@ -9,7 +9,7 @@
 # of shift mode, where clk_ctl runs undivided, is seen only here.
 
 source flow/settings.tcl
-source flow/eco_swaps.tcl
+source flow/edits.tcl
 source flow/hold_twins.tcl
 source flow/gate_view.tcl
 
@@ -35,10 +35,10 @@ read_liberty [expr {$mode eq "shift" ? [open_gate_view $hold_lib build/eco/liber
 
 # Setup, slew and clock swaps of the sessions before, and in shift mode the
 # functional hold swaps
-apply_swaps build/eco/vt_swaps.txt
-apply_swaps build/eco/clock_swaps.txt
+apply_twin_swaps build/eco/vt_swaps.txt eco
+apply_twin_swaps build/eco/clock_swaps.txt eco
 if {$mode eq "shift"} {
-  apply_swaps build/eco/hold_swaps.txt
+  apply_twin_swaps build/eco/hold_swaps.txt eco
 }
 
 # Parasitics before the constraints: the port delays count from the register
@@ -61,5 +61,5 @@ report_worst_slack -min
 set suffix [expr {$mode eq "shift" ? "_shift" : ""}]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > build/eco/hold$suffix.rpt
-write_swaps build/eco/hold${suffix}_swaps.txt $swaps
+write_swap_list build/eco/hold${suffix}_swaps.txt $swaps
 puts "eco: [llength $swaps] RVT swaps for hold in $mode mode"

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # edits.tcl    Edits and incremental routing on a routed database
 # ----------------------------------------------------------------------------
-# Shared by the frozen flow's routed repair (flow/eco_leaf.tcl and the
-# stages after it) and the kit-update ECO. Messages carry ::edit_tag.
+# Shared by the frozen flow's swap ECO (flow/eco.tcl and the sessions after
+# it), its routed repair (flow/eco_leaf.tcl and the stages after it) and the
+# kit-update ECO. Messages carry ::edit_tag.
 
 if {![info exists ::edit_tag]} {
   set ::edit_tag eco

@@ -87,12 +87,3 @@ proc hold_twin_candidates {paths chosen} {
   }
   return $chosen
 }
-
-proc write_swaps {path swaps} {
-  set list [open $path.new w]
-  foreach swap $swaps {
-    puts $list $swap
-  }
-  close $list
-  file rename -force $path.new $path
-}

@@ -4,14 +4,13 @@
 
 source flow/settings.tcl
 source flow/kit_eco_common.tcl
-source flow/eco_swaps.tcl
 source flow/hold_twins.tcl
 set start [clock seconds]
 
 read_db $kit_eco_dir/route/$design.odb
 set timing_corner FF
 source flow/kit_eco_load.tcl
-apply_swaps $kit_eco_dir/trim/swaps.txt
+apply_twin_swaps $kit_eco_dir/trim/swaps.txt kit_eco
 check_timing_views
 
 # ============================================================================
@@ -46,7 +45,7 @@ if {[llength $banned_swaps] > 0} {
 file mkdir $kit_eco_dir/shift
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > $kit_eco_dir/shift/hold.rpt
-write_swaps $kit_eco_dir/shift/swaps.txt $swaps
+write_swap_list $kit_eco_dir/shift/swaps.txt $swaps
 
 stage_report $kit_eco_dir/reports/shift.rpt "Hold at FF on the routed database, shift mode's constraints" [concat \
   [prefixed before_ $figures_before] \

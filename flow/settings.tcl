@@ -138,7 +138,6 @@ set trunk_guide_reach   2.0
 set tree_root_buffer    BUFx12f_ASAP7_75t_SL
 set tree_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_cluster_size   30
-set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set tree_cluster_diameter 60
 set tree_leaf_reach     40.0
 set tree_branch_fanout  12
@@ -153,6 +152,12 @@ set tree_wide_leaf_buffer BUFx12f_ASAP7_75t_SL
 # clock pin slew at TT. Halves of at most 45 um keep a detour of that kind
 # within the limit.
 set tree_split_leaf_span  45.0
+# Clock gates stand where leaf buffers do: a copy of a register group's gate
+# for each leaf that holds its flops, and one gate beside each SRAM's 25 fF
+# clock pin. Copies with more than 20 flops and SRAM gates take the
+# stronger cell.
+set gate_cell           ICGx5_ASAP7_75t_SL
+set sram_gate_cell      ICGx8DC_ASAP7_75t_SL
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
 # missed it by 9 ps after routing, on scan hops between two clock leaves.

@@ -42,7 +42,7 @@ $(KIT_ECO)/route/inputs.sha256: $(KIT_ECO)/hold/$(DESIGN).odb flow/kit_eco_route
 	$(stamp)
 $(KIT_ECO)/trim/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/route/updated.spef flow/kit_eco_trim.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) $(SDC) FORCE
 	$(stamp)
-$(KIT_ECO)/shift/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/route/updated.spef $(KIT_ECO)/trim/swaps.txt flow/kit_eco_shift.tcl flow/hold_twins.tcl flow/eco_swaps.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) constraints/shift.sdc FORCE
+$(KIT_ECO)/shift/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/route/updated.spef $(KIT_ECO)/trim/swaps.txt flow/kit_eco_shift.tcl flow/hold_twins.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) constraints/shift.sdc FORCE
 	$(stamp)
 $(KIT_ECO)/final/inputs.sha256: $(KIT_ECO)/route/$(DESIGN).odb $(KIT_ECO)/trim/swaps.txt $(KIT_ECO)/shift/swaps.txt flow/kit_eco_final.tcl flow/kit_eco_views.tcl $(KIT_ECO_TCL) $(KIT_ECO_VIEWS) $(KIT_ECO_RULES) $(SDC) FORCE
 	$(stamp)

@@ -5,6 +5,7 @@
 module axi_manager (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // Port write address
   output logic [39:0]  m_axi_awaddr,
@@ -174,7 +175,23 @@ module axi_manager (
     if (w_free) begin
       w_out <= w_skid_valid ? w_skid : {writer_w_last, writer_w_strb, writer_w_data};
     end
-    if (w_accept & ~w_free) begin
+  end
+
+  // The skid register is clocked only when a beat is accepted and stalls
+  logic w_skid_load;
+  logic w_skid_clk;
+
+  assign w_skid_load = w_accept & ~w_free;
+
+  clock_gate u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    if (w_skid_load) begin
       w_skid <= {writer_w_last, writer_w_strb, writer_w_data};
     end
   end
@@ -415,7 +432,23 @@ module axi_manager (
     if (r_free) begin
       r_out <= r_source;
     end
-    if (r_accept & ~r_free) begin
+  end
+
+  // The skid register is clocked only when a beat is accepted and stalls
+  logic r_skid_load;
+  logic r_skid_clk;
+
+  assign r_skid_load = r_accept & ~r_free;
+
+  clock_gate u_r_skid_gate (
+    .clk         (clk),
+    .enable      (r_skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (r_skid_clk)
+  );
+
+  always_ff @(posedge r_skid_clk) begin
+    if (r_skid_load) begin
       r_skid <= r_port;
     end
   end

@@ -410,6 +410,7 @@ module dedup_engine #(
   run_writer u_run_writer (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (scan_en),
     .start       (writer_start),
     .base_addr   (writer_base),
     .in_valid    (writer_valid),
@@ -483,6 +484,7 @@ module dedup_engine #(
   ) u_leaf_fetch (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .start           (fetch_start),
     .src_base        (fetch_src_base),
     .run_length      (run_length),
@@ -641,6 +643,7 @@ module dedup_engine #(
   verify_unit u_verify_unit (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (scan_en),
     .start            (verify_start),
     .cand_base        (verify_cand_base),
     .cand_count       (verify_cand_count),
@@ -798,6 +801,7 @@ module dedup_engine #(
   axi_manager u_axi_manager (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .m_axi_awaddr    (m_axi_awaddr),
     .m_axi_awlen     (m_axi_awlen),
     .m_axi_awvalid   (m_axi_awvalid),

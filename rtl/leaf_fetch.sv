@@ -8,6 +8,7 @@ module leaf_fetch #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
 
   // Pass setup
   input  logic                start,
@@ -339,7 +340,17 @@ module leaf_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The ring write register is clocked only with a read beat
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (r_accept),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (r_accept) begin
       wr_addr <= {r_way, way_line[r_way]};
       wr_data <= r_data;

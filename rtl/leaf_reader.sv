@@ -363,27 +363,19 @@ module leaf_reader #(
     end
 
     // Queue data
-    // Each slot is clocked only in the cycle that a word returns for it
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      logic         slot_write;
-      logic         slot_clk;
-      logic [127:0] slot_word;
+    // The way's slots are clocked only in the cycles that a word returns
+    logic slot_clk;
 
-      assign slot_write = return_valid & (return_slot == 2'(slot));
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (return_valid),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
 
-      clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_write),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        if (slot_write)
-          slot_word <= return_data;
-      end
-
-      assign slot_data[slot] = slot_word;
+    always_ff @(posedge slot_clk) begin
+      if (return_valid)
+        slot_data[return_slot] <= return_data;
     end
 
     // Head register

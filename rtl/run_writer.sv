@@ -5,6 +5,7 @@
 module run_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // Stream setup
   input  logic         start,
@@ -211,7 +212,17 @@ module run_writer (
     return_word[2] <= return_word[1];
   end
 
-  always_ff @(posedge clk) begin
+  // The collect words are clocked only when a staged word returns
+  logic collect_clk;
+
+  clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (return_valid[2]),
+    .test_enable (test_enable),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
     for (int word = 0; word < 3; word++) begin
       if (return_valid[2] & (return_word[2] == 2'(word))) begin
         collect[128*word +: 128] <= stage_rdata;

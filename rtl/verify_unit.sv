@@ -4,6 +4,7 @@
 module verify_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [39:0]  cand_base,
   input  logic [24:0]  cand_count,
@@ -236,7 +237,19 @@ module verify_unit (
         slot      <= slot + 3'd1;
       end
     end
+  end
 
+  // The candidate beat is clocked only when a list beat is taken
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_taken),
+    .test_enable (test_enable),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (list_taken) begin
       list_beat  <= r_data;
       list_error <= beat_error;

@@ -189,35 +189,102 @@ proc active_edge {pin} {
   return $::active_edges($key)
 }
 
-sta::find_timing -full_update
-
-set sinks {}
-foreach pin [all_registers -clock_pins] {
+# Late latency of a pin's clocks with the pins of each latest clock path
+proc clock_arrivals {pin edge} {
   set vertex [lindex [$pin vertices] 0]
-  set paths  [$vertex path_iterator [active_edge $pin] max]
+  set paths  [$vertex path_iterator $edge max]
   set latest {}
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {[\^v](?:min|max) (\S+) ([\^v]) \(clock prop\)} [$path tag] -> clock mark]} continue
-    set edge    [expr {$mark eq "^" ? "rise" : "fall"}]
-    set latency [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
-    if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} {
-      dict set latest $clock $latency
+    set source  [expr {$mark eq "^" ? "rise" : "fall"}]
+    set latency [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source])}]
+    if {![dict exists $latest $clock] || $latency > [lindex [dict get $latest $clock] 0]} {
+      dict set latest $clock [list $latency [$path pins]]
     }
   }
   $paths finish
-  dict for {clock latency} $latest {
-    dict lappend sinks $clock [list [get_full_name $pin] $latency]
+  return $latest
+}
+
+# Clock gates are the cells the kit marks as integrated clock gating cells.
+# Every other cell a clock passes must be a buffer or an inverter.
+proc cell_kind {inst} {
+  set cell [$inst liberty_cell]
+  set name [$cell name]
+  if {![info exists ::cell_kinds($name)]} {
+    if {[get_property $inst is_clock_gate]} {
+      set ::cell_kinds($name) gate
+    } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+      set ::cell_kinds($name) repeater
+    } else {
+      set ::cell_kinds($name) other
+    }
+  }
+  return $::cell_kinds($name)
+}
+
+# Gates and other cells that drive a pin of a clock path
+proc path_cells {pins} {
+  set gates  {}
+  set others {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    set inst [$pin instance]
+    switch [cell_kind $inst] {
+      gate  { lappend gates [get_full_name $inst] }
+      other { lappend others [get_full_name $inst] }
+    }
+  }
+  return [list $gates $others]
+}
+
+sta::find_timing -full_update
+
+set sinks        {}
+set sink_latency [dict create]
+set gate_sinks   [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  dict for {clock arrival} [clock_arrivals $pin [active_edge $pin]] {
+    lassign $arrival latency pins
+    lassign [path_cells $pins] gates others
+    if {[llength $others] > 0} {
+      set kind other
+    } elseif {[llength $gates] > 0} {
+      set kind gated
+    } else {
+      set kind free
+    }
+    dict lappend sinks $clock [list $name $latency $kind [lindex $others 0]]
+    foreach gate [lsort -unique $gates] {
+      dict incr gate_sinks $gate
+    }
+    if {![dict exists $sink_latency $name] || $latency > [dict get $sink_latency $name]} {
+      dict set sink_latency $name $latency
+    }
   }
 }
 
-# Setup skew of the timer, for reference only
+# Setup skew of the timer, for reference only. The timer counts the setup
+# check of a clock gate's enable as skew, so the worst pair is kept with its
+# latencies to tell the two apart.
 sta::with_output_to_variable skew_report { report_clock_skew -setup -digits 1 }
 set timer_skew {}
 foreach line [split $skew_report \n] {
   if {[regexp {^Clock (\S+)} $line -> clock]} continue
-  if {[regexp {^\s*(-?[0-9.]+) setup skew} $line -> value] && [info exists clock]} {
-    dict set timer_skew $clock $value
+  if {![info exists clock]} continue
+  if {[regexp {^\s*(-?[0-9.]+) (source|target) latency (\S+) [\^v]$} $line -> value end pin]} {
+    dict set timer_skew $clock $end [list $pin $value]
+  } elseif {[regexp {^\s*(-?[0-9.]+) (clock uncertainty|CRPR|setup skew)$} $line -> value item]} {
+    dict set timer_skew $clock $item $value
+  }
+}
+dict for {clock items} $timer_skew {
+  foreach item {source target {setup skew}} {
+    if {![dict exists $items $item]} {
+      error "report_clock_skew gives no $item for $clock"
+    }
   }
 }
 
@@ -282,6 +349,9 @@ foreach name {clk clk_ctl} {
     judge ${name}_nets_unannotated "$name tree nets without parasitics" none max 0
     judge ${name}_insertion_max_ps "$name insertion delay, max (ps)" none
     judge ${name}_skew_ps "$name skew (ps)" none
+    if {$name eq "clk"} {
+      judge clk_sinks_unaccounted "clk sinks neither gated nor free" none max 0
+    }
     continue
   }
 
@@ -310,8 +380,138 @@ foreach name {clk clk_ctl} {
   judge ${name}_skew_ps "$name skew (ps)" [format %.1f [expr {$late - $early}]]
   show "$name latest sink" $late_pin
   show "$name earliest sink" $early_pin
-  show "$name report_clock_skew, setup (ps)" \
-    [expr {[dict exists $timer_skew $name] ? [dict get $timer_skew $name] : "not reported"}]
+
+  # Sinks behind a clock gate and free sinks, apart. A sink whose clock
+  # passes any other cell is neither, and fails the count.
+  if {$name eq "clk"} {
+    set gated [lsearch -all -inline -index 2 $latencies gated]
+    set free  [lsearch -all -inline -index 2 $latencies free]
+    show "clk sinks behind gates" [llength $gated]
+    show "clk sinks free of gates" [llength $free]
+    judge clk_sinks_unaccounted "clk sinks neither gated nor free" \
+      [expr {$count - [llength $gated] - [llength $free]}] max 0
+    foreach other [lrange [lsearch -all -inline -index 2 $latencies other] 0 9] {
+      show "clk sink behind another cell" "[lindex $other 0] behind [lindex $other 3]"
+    }
+    foreach {group group_sinks} [list gated $gated free $free] {
+      if {[llength $group_sinks] == 0} continue
+      set group_late  [lindex $group_sinks end 1]
+      set group_early [lindex $group_sinks 0 1]
+      show "clk $group sinks, insertion max (ps)" [format %.1f $group_late]
+      show "clk $group sinks, insertion min (ps)" [format %.1f $group_early]
+      show "clk $group sinks, skew (ps)" [format %.1f [expr {$group_late - $group_early}]]
+    }
+  }
+
+  # The timer's worst pair ends on a gate's clock pin when it is the gate's
+  # enable check
+  if {![dict exists $timer_skew $name]} {
+    show "$name report_clock_skew, setup (ps)" "not reported"
+    continue
+  }
+  set items [dict get $timer_skew $name]
+  lassign [dict get $items source] launch_pin launch_latency
+  lassign [dict get $items target] capture_pin capture_latency
+  set capture [get_pins -quiet $capture_pin]
+  if {[llength $capture] != 1} {
+    error "report_clock_skew names $capture_pin, no pin of the design"
+  }
+  set capture_inst [$capture instance]
+  if {[cell_kind $capture_inst] eq "gate"} {
+    set check "clock-gating setup check"
+    set capture_role "gate clock pin"
+  } else {
+    set check "register to register"
+    set capture_role "capture pin"
+  }
+  show "$name report_clock_skew, setup (ps)" "[dict get $items {setup skew}], $check"
+  show "$name timer skew, launch pin" [format "%s at %.1f ps, late" $launch_pin $launch_latency]
+  show "$name timer skew, $capture_role" [format "%s at %.1f ps, early" $capture_pin [expr {-$capture_latency}]]
+  if {[dict exists $items {clock uncertainty}] && [dict exists $items CRPR]} {
+    show "$name timer uncertainty, CRPR (ps)" "[dict get $items {clock uncertainty}], [dict get $items CRPR]"
+  }
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+# The control clock is made on a gate, so finding none means the kit's gate
+# attribute was not read
+set gates [dict create]
+foreach inst [get_cells -quiet -hierarchical -filter {is_clock_gate == 1}] {
+  dict set gates [get_full_name $inst] $inst
+}
+judge clock_gates "clock gates" [dict size $gates] min 1
+set idle {}
+foreach gate_name [lsort [dict keys $gates]] {
+  if {![dict exists $gate_sinks $gate_name]} {
+    lappend idle $gate_name
+  }
+}
+judge clock_gates_idle "clock gates reaching no sink" [llength $idle] max 0
+foreach gate [lrange $idle 0 9] {
+  show "clock gate reaching no sink" $gate
+}
+
+# Clock pin, active edge and checked inputs of a gate, from its setup arcs
+proc gate_checks {inst} {
+  set cell [$inst liberty_cell]
+  set name [$cell name]
+  if {![info exists ::gate_checks($name)]} {
+    set ::gate_checks($name) {}
+    foreach arcs [$cell timing_arc_sets] {
+      if {[$arcs role] eq "setup"} {
+        lappend ::gate_checks($name) [[$arcs from] name] \
+          [[lindex [$arcs timing_arcs] 0] from_edge_name] [[$arcs to] name]
+      }
+    }
+  }
+  return $::gate_checks($name)
+}
+
+# Clock arrival at each gate against that at the registers launching its
+# enable. Sign-off times these paths as clock-gating checks, so the worst
+# difference is shown and not judged.
+set enable_gates 0
+set enable_worst {}
+foreach gate_name [lsort [dict keys $gates]] {
+  set gate      [dict get $gates $gate_name]
+  set launches  {}
+  set arrivals  {}
+  set gate_pin  ""
+  foreach {clock_port edge checked_port} [gate_checks $gate] {
+    set gate_pin $gate_name/$clock_port
+    set arrivals [clock_arrivals [sta::find_pin $gate_pin] $edge]
+    set checked  [sta::find_pin $gate_name/$checked_port]
+    set net      [get_full_name [$checked net]]
+    if {![info exists enable_launches($net)]} {
+      set enable_launches($net) {}
+      foreach start [get_fanin -to $checked -startpoints_only -flat] {
+        set start_name [get_full_name $start]
+        if {[dict exists $sink_latency $start_name]} {
+          lappend enable_launches($net) [list $start_name [dict get $sink_latency $start_name]]
+        }
+      }
+    }
+    lappend launches {*}$enable_launches($net)
+  }
+  if {[llength $launches] == 0 || [dict size $arrivals] == 0} continue
+  incr enable_gates
+  set gate_latency [tcl::mathfunc::max {*}[lmap {clock arrival} $arrivals { lindex $arrival 0 }]]
+  lassign [lindex [lsort -real -index 1 $launches] end] launch_pin launch_latency
+  set difference [expr {$launch_latency - $gate_latency}]
+  if {$enable_worst eq "" || $difference > [lindex $enable_worst 0]} {
+    set enable_worst [list $difference $gate_pin $gate_latency $launch_pin $launch_latency]
+  }
+}
+show "gate enables with launch registers" $enable_gates
+if {$enable_worst eq ""} {
+  show "gate enable skew, launch less gate (ps)" none
+} else {
+  lassign $enable_worst difference gate_pin gate_latency launch_pin launch_latency
+  show "gate enable skew, launch less gate (ps)" [format %.1f $difference]
+  show "gate enable skew, gate clock pin" [format "%s at %.1f ps" $gate_pin $gate_latency]
+  show "gate enable skew, launch pin" [format "%s at %.1f ps" $launch_pin $launch_latency]
 }
 
 # Clock arrival at the capture register less that at the launch register,

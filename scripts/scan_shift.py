@@ -26,6 +26,7 @@ REPO_MODELS = {
     "fakeram_256x128":      "tb/models/fakeram_256x128.sv",
     "fakeram7_64x256":      "tb/models/fakeram7_64x256.sv",
 }
+GATE_CELL   = "ICGx1_ASAP7_75t_L"
 VT_LIBS     = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 LIB_GROUPS  = ("AO_{vt}_SS_nldm_211120.lib.gz",
                "INVBUF_{vt}_SS_nldm_220122.lib.gz",
@@ -298,6 +299,14 @@ def write_models(masters, models, work, timeout):
     kept = []
     for master in sorted(masters):
         if master in REPO_MODELS:
+            continue
+        # The flow sizes the RTL's clock gates up to other ICG cells, which
+        # take the RTL gate's model under their own name
+        if master.startswith("ICG"):
+            gate = (ROOT / REPO_MODELS[GATE_CELL]).read_text()
+            block = re.search(r"^module .*?^endmodule\n", gate, flags=re.S | re.M).group(0)
+            kept.append(block.replace(f"module {GATE_CELL} (", f"module {master} (", 1))
+            outputs[master] = outputs[GATE_CELL]
             continue
         block = modules.get(master)
         if block is None:

@@ -16,6 +16,7 @@ module axi_manager_tb;
   // ==========================================================================
   logic         clk;
   logic         rst;
+  logic         test_enable;
 
   logic [39:0]  m_axi_awaddr;
   logic [7:0]   m_axi_awlen;
@@ -77,6 +78,8 @@ module axi_manager_tb;
   logic [5:0]   verify_r_id;
   logic [1:0]   verify_r_resp;
   logic         verify_r_last;
+
+  assign test_enable = 1'b0;
 
   axi_manager u_dut (.*);
 

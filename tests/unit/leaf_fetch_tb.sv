@@ -45,6 +45,7 @@ module leaf_fetch_tb;
   leaf_fetch #(.MERGE_WAYS(MERGE_WAYS)) u_dut (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (1'b0),
     .start           (start),
     .src_base        (src_base),
     .run_length      (run_length),

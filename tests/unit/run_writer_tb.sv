@@ -42,6 +42,7 @@ module run_writer_tb;
   run_writer u_dut (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .start       (start),
     .base_addr   (base_addr),
     .in_valid    (in_valid),

@@ -46,6 +46,7 @@ module verify_unit_tb;
   verify_unit u_dut (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (1'b0),
     .start            (start),
     .cand_base        (cand_base),
     .cand_count       (cand_count),
