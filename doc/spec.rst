@@ -328,6 +328,66 @@ clocks are synchronous single-cycle core paths without exceptions. A request
 from the control domain is held for one control cycle and taken by the core
 only in the cycle with ``phase`` high, so it is taken exactly once.
 
+4.1 Clock gating
+----------------
+
+Release 1.0 clocked every register and SRAM in every cycle. On the
+sustained workload its sign-off gave 90.3 mW, of which about 22 mW was the
+clock pins of 17,700 scan flops, 11 mW the clock buffers (9 mW in the leaf
+buffers) and 23 mW the eight SRAMs, whose abstract Liberty charges its clock
+power on every edge whatever the chip enable. The workload's 328,735 cycles
+fall into run formation (10.5%), merge passes 1 to 3 (30.4%) and the last
+pass with detection and verify (58.9%), and in an average cycle 88% of the
+flop bits are clocked without taking a new value.
+
+Clock gates are written in the RTL as ``clock_gate`` (the kit ICG), with
+``scan_en`` as the test enable, so every flop shifts in ``shift``. A gate
+is placed on every SRAM, and on a register group of at least 128 flops whose
+enable is high in at most half of the workload's cycles. Each gate's enable
+is the group's own load condition, or a register that covers it, and the
+register keeps its load condition inside the gated process, so the gate
+changes only when the clock runs, never what is loaded. The following table gives the gates, with
+the share of cycles that their enable was high in release 1.0's activity
+and the saving expected at TT. The savings take 1.74 uW for each flop
+clocked in every cycle (its clock pin and its share of a leaf buffer) and
+2.9 mW for each SRAM. The SRAM figures rest on the abstract Liberty and are
+estimates.
+
+==============================  =====  ===============================  ========  ===========  ===========
+Group                           Gates  Enable                           Flops     Enable high  Saving (mW)
+==============================  =====  ===============================  ========  ===========  ===========
+SRAM macro clocks               8      ``ce_q`` (registered)            8 macros  0 to 28%     21.1
+SRAM input registers            8      ``ce``                           1,222     0 to 28%     1.9
+SRAM read data registers        8      ``read_q`` (registered)          1,152     0 to 24%     1.8
+Sorter record array             1      ``in_valid`` or entry 0 valid    2,048     10.5%        3.2
+Leaf reader slots, per way      8      word return (registered)         3,072     2.4%         5.2
+Run writer collect words        1      staged word return (registered)  384       0.0%         0.7
+Leaf fetch ring write register  1      read beat taken                  520       5.0%         0.9
+Verify list beat                1      list beat taken                  513       0.0%         0.9
+AXI W skid register             1      beat accepted while stalled      577       0.0%         1.0
+AXI R skid register             1      beat accepted while stalled      521       13.8%        0.8
+Total                           38                                      10,009                 37.5
+==============================  =====  ===============================  ========  ===========  ===========
+
+The savings are gross. A gate copy's clock pin toggles in every cycle, the
+copies (section 7) outnumber the leaf buffers that they replace, and a
+gated flop's share of a leaf buffer is saved only where the copy stands idle,
+so the flop rows save nearer 1.24 uW a flop and the total nearer 33 mW. The
+SRAM row exists only in the abstract Liberty. Sign-off power on the routed
+design with the workload's activity is the measure. Groups that load in most
+merge cycles (the merge tree's items, the way heads and the run writer's
+pack register) keep a free clock.
+
+Each gate stands at the depth of a leaf buffer, fed from a branch net of the
+tree, so its clock arrives one leaf-buffer delay (25 to 40 ps at SS) before
+that of its flops. An enable launched by a register of the tree therefore
+loses no more than that of the period. A gate near the root would be clocked
+some 200 ps before the registers that launch its enable. Sign-off times every
+enable as a clock-gating check, setup at SS and hold at FF, with no
+exception. A gate may open in a cycle in which no register of its group
+loads. Such a clock costs power and changes no value. A gated group holds no
+reset value, and no enable register is clocked by its own gate.
+
 5. Resets
 =========
 
@@ -337,7 +397,8 @@ only in the cycle with ``phase`` high, so it is taken exactly once.
 Each raw reset enters a two-stage synchronizer clocked by ``clk``, so both
 its assertion and its release take effect on a clock edge. Every register
 uses a synchronous reset, because the kit's scan flop has no reset pin, and
-the clock runs during reset. The control domain takes its reset from one more
+the clock of every register with a reset runs during reset (gated groups
+hold data only, section 4.1). The control domain takes its reset from one more
 register on ``clk_ctl`` (``ctl_reset_q``), so its logic and its port gating
 change on the same control edge. Each port's ready and valid outputs are gated
 with the synchronized reset of its domain after the port register, so no port
@@ -465,16 +526,21 @@ tree is built, every gate but the control clock's is off the clock and the
 flops of each register group are on it directly, so the tree builder sees
 the same sinks as without gates. Once the leaves are fixed as above, the
 gated flops below each branch buffer are handed to copies of their gate
-(``ICGx5``, or ``ICGx8DC`` above 20 flops, SLVT), at most 30 flops within a
-45 um span each. A copy is fed from the branch's net and placed among its
-flops, so a gated flop passes as many stages as a free one. A leaf buffer
+(``ICGx5``, SLVT). A leaf of at most 20 flops of one gate alone becomes a
+copy in its place, and the other flops of each gate there are split into
+copies of at most 20 flops within a 45 um half-perimeter. A copy is fed from
+the branch's net and placed among its flops, so a gated flop passes as many
+stages as a free one. The copies are ``ICGx5`` because its clock pin takes
+2.4 fF against 6.4 fF on ``ICGx8DC``, whose copies slowed the branch
+buffers to 40 ps. A leaf buffer
 left without flops is removed. A branch net that ends with more than 12
 loads is split by location, and each further part gets a buffer of the
 branch's cell, fed from the nearest buffer of the level above that drives at
 most six loads. Each SRAM's gate (``ICGx8DC``) stands beside its clock pin,
 outside the macro's halo, fed from the same net as the nearest leaf buffer.
 The SRAM clock so passes as many stages as a register's, and its 25 fF pin
-loads no register leaf.
+loads no register leaf. The scan chains are stitched leaf by leaf after the
+hand-over (section 9), each gate copy counting as a leaf.
 
 The following table gives the delay budget at SS from the ``clk`` port to a
 register's clock pin. The measured column is the latest arrival along one

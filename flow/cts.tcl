@@ -29,7 +29,7 @@ set sram_gates {}
 set register_gates {}
 set gate_of {}
 set register_master [[ord::get_db] findMaster $gate_cell]
-set strong_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq $control_clock_gate} continue
   set pin [$inst findITerm CLK]
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     if {[llength $loads] != 1} {
       error "SRAM clock gate [$inst getName] has [llength $loads] loads"
     }
-    $inst swapMaster $strong_gate_master
+    $inst swapMaster $sram_gate_master
     lappend sram_gates $inst
     continue
   }
@@ -421,13 +421,13 @@ puts "cts: $widened wide leaves on $tree_wide_leaf_buffer"
 # ============================================================================
 # The gated flops below one branch buffer go to copies of their gates, fed
 # from the branch's net like its leaf buffers and placed among their flops,
-# so a gated flop passes as many stages as a free one. Each gate's flops
-# there are split by location into copies of at most a leaf's size and
-# span. Handed back leaf by leaf instead, the flops of up to six gates that
+# so a gated flop passes as many stages as a free one. A leaf of one gate's
+# flops alone becomes a copy in its place. The other flops of each gate
+# there are split by location into copies of at most gate_copy_size flops
+# and a leaf's span. Handed back leaf by leaf instead, the flops of up to six gates that
 # placement mixes in one leaf made 1,189 copies of 6 flops on average, and
 # split over the whole die the copies hung on distant branches and came
-# 8 ps later. A leaf buffer left without flops goes. A copy with more than
-# two thirds of a leaf's flops takes the stronger cell.
+# 8 ps later. A leaf buffer left without flops goes.
 proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 0
@@ -490,7 +490,8 @@ dict for {feed feed_leaves} $feeds {
         incr free
       }
     }
-    if {$free == 0 && [dict size $leaf_groups] == 1} {
+    if {$free == 0 && [dict size $leaf_groups] == 1
+        && [llength [lindex [dict values $leaf_groups] 0]] <= $gate_copy_size} {
       lappend pure [list [lindex [dict keys $leaf_groups] 0] [lindex [dict values $leaf_groups] 0] $leaf]
       continue
     }
@@ -511,7 +512,7 @@ dict for {feed feed_leaves} $feeds {
       lappend clusters [lindex $entry 2]
     }
     if {[llength $members] > 0} {
-      set parts [expr {int(ceil(double([llength $members]) / $tree_cluster_size))}]
+      set parts [expr {int(ceil(double([llength $members]) / $gate_copy_size))}]
       while {1} {
         set split [split_by_location $members $parts]
         set wide 0
@@ -539,9 +540,6 @@ dict for {feed feed_leaves} $feeds {
         [$copy findITerm GCLK] connect $output
         dict incr used $gate
         incr copies
-      }
-      if {[llength $cluster] > 2 * $tree_cluster_size / 3} {
-        $copy swapMaster $strong_gate_master
       }
       [$copy findITerm CLK] connect $feed
       set sum_x 0
@@ -579,6 +577,11 @@ dict for {name gate} $gate_of {
   set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
     error "gated flop $name is not behind a copy of its gate"
+  }
+  foreach terminal {ENA SE} {
+    if {[[[$driver getInst] findITerm $terminal] getNet] ne [[$gate findITerm $terminal] getNet]} {
+      error "gated flop $name is behind [[$driver getInst] getName], whose $terminal is not that of [$gate getName]"
+    }
   }
 }
 set register_copies {}

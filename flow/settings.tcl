@@ -152,11 +152,14 @@ set tree_wide_leaf_buffer BUFx12f_ASAP7_75t_SL
 # clock pin slew at TT. Halves of at most 45 um keep a detour of that kind
 # within the limit.
 set tree_split_leaf_span  45.0
-# Clock gates stand where leaf buffers do: a copy of a register group's gate
-# for each leaf that holds its flops, and one gate beside each SRAM's 25 fF
-# clock pin. Copies with more than 20 flops and SRAM gates take the
-# stronger cell.
+# Clock gates stand where leaf buffers do: copies of a register group's gate
+# among its flops below each branch, and one gate beside each SRAM's 25 fF
+# clock pin. Copies are ICGx5, whose clock pin takes 2.4 fF against 6.4 fF
+# on ICGx8DC: copies of up to 30 flops on ICGx8DC loaded the branch nets so
+# that their buffers took 40 ps and the latest sink came at 372 ps on
+# estimates, against 359 ps with ICGx5 copies of up to 20 flops.
 set gate_cell           ICGx5_ASAP7_75t_SL
+set gate_copy_size      20
 set sram_gate_cell      ICGx8DC_ASAP7_75t_SL
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
