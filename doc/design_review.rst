@@ -9,7 +9,10 @@ dedup_engine: Design Review
 The plan was reviewed by reading it against the requirements, with each fault
 shown by a worked case. The plan was then fixed. The table keeps the failing
 case, its severity, the fix and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+named by their ``+test`` argument. The clock gating plan of release 1.1
+(specification, sections 4.1 and 7) was reviewed in the same way by a
+reviewer given only the requirements and the specification; DR-20 to DR-25
+are its faults.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +118,33 @@ named by their ``+test`` argument.
      - medium
      - The verify phase also waits for the filter's lookup to be empty.
      - ``groups`` and ``backpressure`` (stalled ``mc_ready``)
+   * - DR-20
+     - Gate plan: a copy of up to 30 flops on ``ICGx8DC`` over a 45 um span draws about 30 fF and reaches about 63 ps of clock pin slew at TT, and its 6.4 fF clock pin loads the branch net. Such copies slowed their branch buffers to 40 ps and the latest ``clk`` sink to 372 ps at SS on placement estimates.
+     - high
+     - Copies are ``ICGx5`` (2.4 fF clock pin) with at most 20 flops within a 45 um half-perimeter, fed from the branch net, and a branch net over 12 loads is split.
+     - Tree stage estimates (latest sink 358.6 ps at SS, clock pin slew at most 39.8 ps at TT), then sign-off ``clocks`` at TT and the figures script at SS, TT and FF on the routed extraction
+   * - DR-21
+     - Gate plan: the netlist holds several hundred copies of 38 RTL gates. A flop of way 3's slots handed to a copy of way 4's gate would load on way 4's word returns, which no check before the tree sees.
+     - medium
+     - The tree stage stops unless every gated flop sits behind a copy whose enable and test enable are those of its own RTL gate.
+     - That check (seen to fail on a database with one flop moved to way 4's gate), then sign-off ``equiv`` and ``gatesim`` on the final netlist
+   * - DR-22
+     - Gate plan: the run writer's collect words, the AXI W skid and the verify list beat never load in the sustained workload, so a gate enable one cycle early there would go unseen by it.
+     - medium
+     - None needed in the plan. The other bench runs load each gated group.
+     - Sign-off ``coverage``: the load statement of every gated process is reached, and only the hold arms that the gates make unreachable are left uncovered
+   * - DR-23
+     - Gate plan: the plan said that a mutant which only widens an enable is proved equivalent, a claim that rests on the prover deciding it.
+     - low
+     - The claim is removed. A widened enable changes only when a clock runs, never what is loaded.
+     - Sign-off ``mutants`` (90.0% and 85%, the same six survivors as release 1.0)
+   * - DR-24
+     - Gate plan: the saving table counted each flop's share of a leaf buffer and left out the copies' own clock pins, and 21 mW of it exists only in the abstract SRAM Liberty.
+     - low
+     - The table is stated as gross, with about 33 mW net for the flops, and the SRAM row as an estimate.
+     - Sign-off ``power`` on the routed design with the workload's activity
+   * - DR-25
+     - Gate plan: chains stitched before the hand-over would cross between a leaf buffer and a gate copy inside one old leaf up to 24 times, each hop losing the two stages' difference of hold in ``shift``.
+     - low
+     - The chains are stitched again after the hand-over, each copy counting as a leaf.
+     - Scan shift simulation through all 16 chains on the final netlist, and sign-off hold in ``shift``
