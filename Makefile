@@ -262,6 +262,12 @@ figures-eco: $(KIT_ECO_FINAL)
 	FIGURES_DIR=build/figures_eco FIGURES_KIT=build/kit/lib FIGURES_SPEF=$(KIT_ECO)/final/$(DESIGN).spef \
 	  scripts/figures.sh $(KIT_ECO_FINAL)
 
+# Register load shares and SRAM enables on the power workload, by epoch
+# phase, from a trace of the RTL bench
+.PHONY: activity
+activity:
+	python3 scripts/activity.py --out build/activity --threads $(THREADS)
+
 # ============================================================================
 # Tests
 # ============================================================================
