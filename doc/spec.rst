@@ -346,33 +346,34 @@ is placed on every SRAM, and on a register group of at least 128 flops whose
 enable is high in at most half of the workload's cycles. Each gate's enable
 is the group's own load condition, or a register that covers it, and the
 register keeps its load condition inside the gated process, so the gate
-changes only when the clock runs, never what is loaded. The following table gives the gates, with
-the share of cycles that their enable was high in release 1.0's activity
-and the saving expected at TT. The savings take 1.74 uW for each flop
-clocked in every cycle (its clock pin and its share of a leaf buffer) and
-2.9 mW for each SRAM. The SRAM figures rest on the abstract Liberty and are
-estimates.
+changes only when the clock runs, never what is loaded. The following table
+gives the gates, with the share of the workload's cycles in which each gate passes a clock edge
+(``make activity``, on the RTL of release 1.1), and the saving expected at
+TT. The savings take 1.75 uW for each flop clocked in every cycle (its
+clock pin and its share of a leaf buffer, from release 1.0's sign-off) and
+2.69 mW for each SRAM (its Liberty's clock power). The SRAM figures rest on
+the abstract Liberty and are estimates.
 
 ==============================  =====  ===============================  ========  ===========  ===========
 Group                           Gates  Enable                           Flops     Enable high  Saving (mW)
 ==============================  =====  ===============================  ========  ===========  ===========
-SRAM macro clocks               8      ``ce_q`` (registered)            8 macros  0 to 28%     21.1
+SRAM macro clocks               8      ``ce_q`` (registered)            8 macros  0 to 28%     19.7
 SRAM input registers            8      ``ce``                           1,222     0 to 28%     1.9
-SRAM read data registers        8      ``read_q`` (registered)          1,152     0 to 24%     1.8
+SRAM read data registers        8      ``read_q`` (registered)          1,152     0 to 14%     1.9
 Sorter record array             1      ``in_valid`` or entry 0 valid    2,048     10.5%        3.2
-Leaf reader slots, per way      8      word return (registered)         3,072     2.4%         5.2
+Leaf reader slots, per way      8      word return (registered)         3,072     2.5%         5.2
 Run writer collect words        1      staged word return (registered)  384       0.0%         0.7
 Leaf fetch ring write register  1      read beat taken                  520       5.0%         0.9
 Verify list beat                1      list beat taken                  513       0.0%         0.9
 AXI W skid register             1      beat accepted while stalled      577       0.0%         1.0
 AXI R skid register             1      beat accepted while stalled      521       13.8%        0.8
-Total                           38                                      10,009                 37.5
+Total                           38                                      10,009                 36.2
 ==============================  =====  ===============================  ========  ===========  ===========
 
 The savings are gross. A gate copy's clock pin toggles in every cycle, the
 copies (section 7) outnumber the leaf buffers that they replace, and a
 gated flop's share of a leaf buffer is saved only where the copy stands idle,
-so the flop rows save nearer 1.24 uW a flop and the total nearer 33 mW. The
+so the flop rows save nearer 1.25 uW a flop and the total nearer 31.5 mW. The
 SRAM row exists only in the abstract Liberty. Sign-off power on the routed
 design with the workload's activity is the measure. Groups that load in most
 merge cycles (the merge tree's items, the way heads and the run writer's

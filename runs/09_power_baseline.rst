@@ -24,7 +24,10 @@ Two own scripts were added for this:
   is named after the register that it holds, with array and generate
   indices stripped. The phase is read from the epoch sequencer's
   ``state_q`` (and ``last_pass_q`` for the pass states) before each rising
-  edge. ``make activity`` runs it into ``build/activity/``.
+  edge. ``make activity`` runs it into ``build/activity/``. Since this run
+  it also reports each clock gate's share of cycles with its enable or test
+  enable high (``gates.tsv``), which the gating plan of the specification
+  (section 4.1) quotes for the RTL of release 1.1.
 * ``scripts/power_groups.py``, with ``scripts/power_groups.tcl``, splits
   sign-off's ``power/instances.tsv`` into groups of cells and into units,
   using the final database for each cell's role and for the depth of each

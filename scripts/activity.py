@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# activity.py    Register load shares by epoch phase, from a trace
+# activity.py    Register loads and clock gate duty by epoch phase
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -44,6 +44,7 @@ STATE_PHASES = {
 SEQUENCER  = "u_epoch_sequencer"
 STATE_REG  = "state_q"
 LAST_PASS  = "last_pass_q"
+GATE       = "clock_gate"
 
 # Dumps the design under the bench and marks the end of the run, so that a
 # cut trace can be told from a whole one.
@@ -77,6 +78,10 @@ def run(command, log, cwd):
 
 def strip_indices(name):
     return re.sub(r"\[\d+(:\d+)?\]", "", name)
+
+
+def is_flop(kind):
+    return bool(re.fullmatch(r"\$(a|s|)dffe?", kind)) or kind in ("$aldff", "$dffsr", "$dffsre")
 
 
 def group_of(name):
@@ -169,7 +174,7 @@ def registers(root, setup, work):
         if cell["type"] in ("$dlatch", "$adlatch", "$dlatchsr"):
             latches += len(cell["connections"]["Q"])
             continue
-        if not re.fullmatch(r"\$(a|s|)dffe?", cell["type"]) and cell["type"] not in ("$aldff", "$dffsr", "$dffsre"):
+        if not is_flop(cell["type"]):
             continue
         base = strip_indices(re.sub(r"\$.*$", "", re.sub(r"^\$(driver\$|memory\\|\\)", "", cell_name)))
         for bit in cell["connections"]["Q"]:
@@ -194,6 +199,57 @@ def registers(root, setup, work):
     if not groups or not macros:
         raise Failure("the RTL gave no registers or no SRAM macros")
     return groups, macros, latches, aliases
+
+
+def clock_gates(root, setup, work):
+    """[(gate instance, flop bits, [macro instances])], by instance"""
+    libs = [KIT / f"{macro}.lib" for macro in setup["macros"]]
+    icg = [model for model in setup["models"] if model.endswith("icg_cell.sv")]
+    # The gate module stays a black box so that its instances and their
+    # gated_clk nets survive. The instances are marked keep because opt_clean
+    # would drop a gate whose output is unused, and that gate must be reported.
+    script = [f"read_liberty -lib {lib}" for lib in libs]
+    script += [
+        " ".join(["read_slang", "--blackboxed-module", GATE, *(f"-D {define}" for define in setup["defines"]),
+                  *icg, *setup["files"], "--top", setup["top"]]),
+        f"hierarchy -top {setup['top']}",
+        f"setattr -set keep 1 t:{GATE}",
+        "proc",
+        "flatten",
+        "opt_clean",
+        "memory_collect",
+        "memory_map",
+        "opt_clean",
+        f"write_json {work / 'clock_gates.json'}",
+    ]
+    (work / "clock_gates.ys").write_text("\n".join(script) + "\n")
+    run(["yosys", "-q", "-l", str(work / "clock_gates.log"), str(work / "clock_gates.ys")], work / "clock_gates.out", root)
+    module = json.loads((work / "clock_gates.json").read_text())["modules"][setup["top"]]
+    (work / "clock_gates.json").unlink()
+
+    # Flop bits and macro pins by clock net
+    bits, pins = {}, {}
+    for name, cell in module["cells"].items():
+        if is_flop(cell["type"]):
+            for net in cell["connections"]["CLK"]:
+                bits[net] = bits.get(net, 0) + len(cell["connections"]["Q"])
+        elif cell["type"] in setup["macros"]:
+            for connection in cell["connections"].values():
+                for net in connection:
+                    pins.setdefault(net, set()).add(name)
+
+    gates = []
+    for name, cell in sorted(module["cells"].items()):
+        if cell["type"] != GATE:
+            continue
+        output = cell["connections"].get("gated_clk")
+        if not output or len(output) != 1 or not isinstance(output[0], int):
+            raise Failure(f"{GATE} {name} has no gated_clk net")
+        clocked, macros = bits.get(output[0], 0), sorted(pins.get(output[0], ()))
+        if not clocked and not macros:
+            raise Failure(f"{GATE} {name} clocks no flop and no macro")
+        gates.append((name, clocked, macros))
+    return gates
 
 
 def state_codes(root):
@@ -290,7 +346,7 @@ def read_header(stream, path):
     raise Failure(f"{path} ends before $enddefinitions")
 
 
-def measure(trace, end_ps, setup, groups, macros, codes):
+def measure(trace, end_ps, setup, groups, macros, gates, codes):
     prefix = f"{setup['bench_top']}.dut."
     with open(trace) as stream:
         signals, number = read_header(stream, trace)
@@ -329,12 +385,29 @@ def measure(trace, end_ps, setup, groups, macros, codes):
                 raise Failure(f"the trace has no {name}.ce_in")
             enables.append(found)
 
+        # A gate passes the edge when enable or test_enable is high while clk is low
+        gate_codes, gate_pins, missing = [], [], []
+        for name, _, _ in gates:
+            pins = []
+            for port in ("enable", "test_enable"):
+                found = code(f"{name}.{port}")
+                if found is None:
+                    missing.append(f"{name}.{port}")
+                    continue
+                if found not in gate_codes:
+                    gate_codes.append(found)
+                pins.append(gate_codes.index(found))
+            gate_pins.append(pins)
+        if missing:
+            raise Failure(f"the trace lacks clock gate enables ({len(missing)}): {', '.join(missing[:5])}")
+
         values = {}
         phase_of = {}
         for value, name in codes.items():
             phase_of[value] = STATE_PHASES[name]
         loads = [dict.fromkeys(PHASES, 0) for _ in order]
         enabled = [dict.fromkeys(PHASES, 0) for _ in macro_names]
+        passes = [dict.fromkeys(PHASES, 0) for _ in gates]
         cycles = dict.fromkeys(PHASES, 0)
         touched, touched_words = set(), set()
         word_loads = [0] * len(members)
@@ -366,14 +439,18 @@ def measure(trace, end_ps, setup, groups, macros, codes):
                 for index, high in enumerate(step_enables):
                     if high == "1":
                         enabled[index][phase] += 1
+                for index, pins in enumerate(gate_pins):
+                    if any(step_gate_values[pin] == "1" for pin in pins):
+                        passes[index][phase] += 1
             clock_before = clock_now
             touched.clear()
             touched_words.clear()
 
-        needed = set(watched) | {clock, state, last_pass} | set(enables)
+        needed = set(watched) | {clock, state, last_pass} | set(enables) | set(gate_codes)
         known = {found for found, _ in signals.values()}
         step_phase = "other"
         step_enables = [None] * len(enables)
+        step_gate_values = [None] * len(gate_codes)
         for line in stream:
             number += 1
             head = line[:1]
@@ -403,6 +480,7 @@ def measure(trace, end_ps, setup, groups, macros, codes):
                 time = last_time = stamp
                 step_phase = phase_now()
                 step_enables = [values.get(enable) for enable in enables]
+                step_gate_values = [values.get(found) for found in gate_codes]
                 continue
             elif line.startswith("$dumpvars") or line.startswith("$end") or not line.strip():
                 continue
@@ -434,7 +512,7 @@ def measure(trace, end_ps, setup, groups, macros, codes):
     word_share = [0.0] * len(order)
     for (index, bits), count in zip(members, word_loads):
         word_share[index] += bits * count / total / sum(groups[order[index]].values())
-    return order, loads, word_share, macro_names, enabled, cycles
+    return order, loads, word_share, macro_names, enabled, passes, cycles
 
 
 # ============================================================================
@@ -445,7 +523,7 @@ def share(count, total):
     return count / total if total else 0.0
 
 
-def write_reports(out, setup, groups, order, loads, word_share, macros, macro_names, enabled, cycles, latches):
+def write_reports(out, setup, groups, order, loads, word_share, macros, macro_names, enabled, gates, passes, cycles, latches):
     total = sum(cycles.values())
     rows = []
     for index, group in enumerate(order):
@@ -468,6 +546,18 @@ def write_reports(out, setup, groups, order, loads, word_share, macros, macro_na
         lines.append("\t".join([name, macros[name]] + [f"{share(enabled[index][phase], cycles[phase]):.4f}" for phase in PHASES]
                                + [f"{share(sum(enabled[index].values()), total):.4f}"]))
     (out / "srams.tsv").write_text("\n".join(lines) + "\n")
+
+    gate_rows = []
+    for (name, bits, clocked_macros), counts in zip(gates, passes):
+        gate_rows.append((name, bits, clocked_macros, [share(counts[phase], cycles[phase]) for phase in PHASES],
+                          share(sum(counts.values()), total), [counts[phase] for phase in PHASES]))
+    lines = ["\t".join(["gate", "unit", "bits", "macros"] + [f"share_{phase}" for phase in PHASES] + ["share_all"]
+                       + [f"passes_{phase}" for phase in PHASES] + ["passes_all"])]
+    for name, bits, clocked_macros, shares, overall, counts in gate_rows:
+        lines.append("\t".join([name, name.split(".")[0] if "." in name else "top", str(bits), ",".join(clocked_macros)]
+                               + [f"{value:.4f}" for value in shares] + [f"{overall:.4f}"]
+                               + [str(count) for count in counts] + [str(sum(counts))]))
+    (out / "gates.tsv").write_text("\n".join(lines) + "\n")
 
     all_bits = sum(row[2] for row in rows)
     idle_bits = sum(row[2] * (1 - row[4]) for row in rows)
@@ -522,6 +612,35 @@ def write_reports(out, setup, groups, order, loads, word_share, macros, macro_na
         text.append(f"{name:<26} {macros[name]:<16} "
                     + " ".join(f"{share(enabled[index][phase], cycles[phase]):>{width}.3f}" for phase, width in zip(PHASES, (9, 7, 7, 7)))
                     + f" {share(sum(enabled[index].values()), total):>7.3f}")
+
+    # Clock gates
+    text += ["", f"Clock gates ({GATE} instances): share of cycles in which the gate passes the rising edge",
+             f"of {setup['clock']}, with enable or test_enable high while {setup['clock']} is low before it. Clocks gives the flop",
+             "bits on the gated clock, or the SRAM macro that it drives.", ""]
+    if not gate_rows:
+        text.append(f"The RTL has no {GATE} instances.")
+    else:
+        text.append(f"{'gate':<38} {'clocks':<22} {'formation':>9} {'merge':>7} {'last':>7} {'other':>7} {'all':>7}")
+        for name, bits, clocked_macros, shares, overall, counts in gate_rows:
+            clocks = ", ".join(([f"{bits} bits"] if bits else []) + clocked_macros)
+            text.append(f"{name:<38} {clocks:<22} " + " ".join(f"{value:>{width}.3f}" for value, width in zip(shares, (9, 7, 7, 7)))
+                        + f" {overall:>7.3f}")
+
+        # Gates of the same instance name
+        kinds = {}
+        for row in gate_rows:
+            kinds.setdefault(row[0].split(".")[-1], []).append(row)
+        gated_bits = sum(row[1] for row in gate_rows)
+        text += ["", f"{gated_bits} of {all_bits} flop bits are on gated clocks. Gates by instance name, with the mean",
+                 "share weighted by flop bits (macro gates by gate):", "",
+                 f"{'name':<22} {'gates':>5} {'bits':>6} {'formation':>9} {'merge':>7} {'last':>7} {'other':>7} {'all':>7}"]
+        for kind, members in sorted(kinds.items(), key=lambda item: -sum(row[1] for row in item[1])):
+            bits = sum(row[1] for row in members)
+            weights = [row[1] if bits else 1 for row in members]
+            means = [sum(weight * row[3][index] for weight, row in zip(weights, members)) / sum(weights) for index in range(len(PHASES))]
+            means.append(sum(weight * row[4] for weight, row in zip(weights, members)) / sum(weights))
+            text.append(f"{kind:<22} {len(members):>5} {bits:>6} " + " ".join(f"{value:>{width}.3f}" for value, width in
+                                                                             zip(means, (9, 7, 7, 7, 7))))
     (out / "summary.txt").write_text("\n".join(text) + "\n")
     return "\n".join(text)
 
@@ -531,7 +650,7 @@ def write_reports(out, setup, groups, order, loads, word_share, macros, macro_na
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Register load shares of the power workload, by epoch phase")
+    parser = argparse.ArgumentParser(description="Register load shares and clock gate duty of the power workload, by epoch phase")
     parser.add_argument("--root", type=Path, default=ROOT, help="project folder (default: this checkout)")
     parser.add_argument("--out", type=Path, default=Path("build/activity"))
     parser.add_argument("--threads", type=int, default=2, help="Verilator build jobs")
@@ -546,6 +665,7 @@ def main():
         setup = settings(root)
         codes = state_codes(root)
         groups, macros, latches, _ = registers(root, setup, out)
+        gates = clock_gates(root, setup, out)
         if args.trace:
             if not args.log:
                 raise Failure("--trace needs --log, the bench's output of that run")
@@ -553,8 +673,9 @@ def main():
         else:
             trace, log = simulate(root, setup, out, args.threads)
         end_ps = check_log(log)
-        order, loads, word_share, macro_names, enabled, cycles = measure(trace, end_ps, setup, groups, macros, codes)
-        summary = write_reports(out, setup, groups, order, loads, word_share, macros, macro_names, enabled, cycles, latches)
+        order, loads, word_share, macro_names, enabled, passes, cycles = measure(trace, end_ps, setup, groups, macros, gates, codes)
+        summary = write_reports(out, setup, groups, order, loads, word_share, macros, macro_names, enabled, gates, passes,
+                                cycles, latches)
         if not args.trace and not args.keep_trace:
             trace.unlink()
     except (Failure, OSError, KeyError, ValueError) as error:
@@ -562,7 +683,7 @@ def main():
         print("ACTIVITY FAIL", file=sys.stderr)
         return 1
     print(summary)
-    print(f"Tables in {out}/registers.tsv and {out}/srams.tsv")
+    print(f"Tables in {out}/registers.tsv, {out}/srams.tsv and {out}/gates.tsv")
     return 0
 
 
