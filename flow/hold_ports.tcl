@@ -46,7 +46,17 @@ unset_dont_use [get_lib_cells $hold_cells]
 # Only the ports' paths are repaired here: every other path's hold is the
 # functional session's, whose constraints leave scan_en free and so cover
 # the shift paths between registers
-set macros [get_cells -quiet -filter "is_macro"]
+# The SRAMs are found by their masters: a filter on is_macro matched no cell,
+# so neither false path below was ever set, and the port sessions mended
+# SRAM pin paths at their 30 and 35 ps margins (about 1,000 delay cells that
+# sign-off did not need in release 1.0)
+set macros {}
+foreach name $macro_names {
+  set macros [concat $macros [get_cells -quiet -filter "ref_name == $name" *]]
+}
+if {[llength $macros] == 0} {
+  error "hold_ports: no SRAM macro of $macro_names found"
+}
 if {$port_side eq "outputs"} {
   set_false_path -hold -to [all_registers -data_pins]
   set macro_inputs [get_pins -quiet -of_objects $macros -filter "direction == input"]
