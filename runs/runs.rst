@@ -29,7 +29,10 @@ ECO's sign-off as run 37. Run 38 is run F's frozen sign-off, a test of the
 routed repair stage on run E's database that was not recorded, and runs 39
 to 42 are run G, the clean-checkout run of record: its databases up to the
 swap ECO are byte for byte those of run E, so its clock tree and global
-route rows repeat run E's figures.
+route rows repeat run E's figures. Runs 43 to 47 are run H, release 1.1's
+first gated run at ``ab78878``, which had reached its swap ECO when the
+session ended; row 47 is the swap ECO's own extraction after its SLVT
+swaps, not a sign-off.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -76,4 +79,9 @@ route rows repeat run E's figures.
 40  67ae5f5   glob. route  -16.9     -105         +21.0      0          8               26,544       08_routed_repair
 41  67ae5f5   sign-off     +4.4      0            +5.5       0     0    8     102,828   26,328       08_routed_repair
 42  67ae5f5   kit ECO      +4.7      0            +5.7       0     0    8     102,828   26,329       08_routed_repair
+43  ab78878   placement    -1.8      -12                                8     97,085    25,920       10_clock_gating
+44  ab78878   clock tree   +13.8     0            +9.2                  8               26,681       10_clock_gating
+45  ab78878   glob. route  -13.6     -50                     0          8               27,135       10_clock_gating
+46  ab78878   det. route                                           0    8                            10_clock_gating
+47  ab78878   swap ECO     -2.7      -4                                 8                            10_clock_gating
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

@@ -14,6 +14,56 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The routed layout of the frozen design of run G (commit `67ae5f5`), drawn
 by `make picture` from its final DEF.
 
+## Release 1.1: open
+
+Release 1.1 cuts power by clock gating. The RTL now gates 38 register
+groups and SRAMs on the kit ICG, with `scan_en` as the test enable
+(specification, section 4.1, reviewed as DR-20 to DR-25), and the tree
+stage hands each gated flop to a copy of its gate at the depth of a leaf
+buffer (section 7). The function holds on the locked bench of release 1.0:
+15 of 15 runs, coverage 99.4% of lines and 98.3% of branches by the design's
+own bench, mutants 90.0% and 85% with the same six survivors, throughput
+0.9798 records per cycle (commit `81862ee` on, `make function`).
+
+**Release 1.1 is not signed off, and nothing of it is released.** Run H (`runs/10_clock_gating.rst`) is `make signoff-frozen THREADS=8` at
+`ab78878` in a new worktree with an empty build folder. It reached its swap
+ECO when this was written: detailed routing ended with 0 violations, and
+SLVT swaps took setup at SS from -47.4 ps to -2.7 ps on the routed
+extraction. No final database, sign-off, power figure, kit-update ECO or
+hand-off view of release 1.1 exists, and `signoff/pending` lists power for
+both configurations and the two clock figures that run H misses.
+
+| Target | Specification | Release 1.0, run G | Release 1.1, run H (`ab78878`) | Source |
+|---|---|---|---|---|
+| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured (plan: about 31.5 mW less, an estimate) | `signoff` power |
+| Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells after the tree | `make activity`, tree stage |
+| Insertion delay `clk`, SS | 350 ps | 334.7 ps | **379.7 ps** on the routed extraction | `scripts/figures.sh` |
+| Skew `clk`, SS | 80 ps | 53.1 ps | **97.1 ps** on the routed extraction | `scripts/figures.sh` |
+| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 242.0 ps | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | 3,845 | 3,904 after the tree stage | hold stage |
+| Setup at SS | met | +4.38 ps | -2.7 ps after the swap ECO's swaps, before the routed repair | flow's extraction |
+| Routing | no violation | 0 | 0 after detailed routing | detailed router |
+| Outline, utilization | 50 to 54% | 51.5% | 53% after global routing, outline kept | flow reports |
+
+Open for release 1.1 (each in `runs/10_clock_gating.rst`):
+
+* Power is not measured: the final stage, which joins the netlist's ports
+  into the RTL's buses for sign-off, was not reached.
+* Insertion delay and skew at SS miss on gated sinks. The tree stage's
+  estimate (358.6 ps) read 21 ps under the routed extraction, so the gate
+  copies' place in the tree needs another pass.
+* Hold cells are not halved. `scripts/hold_cells.tcl` found the causes:
+  SRAM pin paths mended by the port sessions, whose SRAM filter matched
+  nothing (fixed in `90bd46a`, after run H), `m_axi_rdata` inputs, `clk_ctl`
+  leaves arriving 45 to 50 ps before `clk`, and scan hops across gate copies.
+* The don't-use list is unchanged: a routed trial without the `xp`, `x1p`
+  and RVT entries had not finished.
+* Not redone: the kit-update ECO, its sign-off, the hand-off views,
+  `doc/integration.rst`, `make signoff` of record and `signoff run
+  --release`.
+
+## Release 1.0: signed off
+
 **Status: signed off; release 1.0 is commit `59377b0`.** Run G (`runs/08_routed_repair.rst`) is `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` in a new worktree with an empty build
 folder and `signoff/pending` empty. It built the frozen design, signed it
@@ -58,7 +108,7 @@ it on run E's database and run G is the run of record.
 | Skew `clk` | 80 ps, every corner | SS 53.1, TT 45.2, FF 41.3 ps | SS 54.6, TT 46.6, FF 42.6 ps | `scripts/figures.sh` |
 | Clock nets without parasitics | none | none | none | `scripts/figures.sh` |
 | Banned `xp33` instances | none in the ECO | n/a | 0 found, 0 left | kit ECO stage |
-| Hold cells | well below 3,866 | 3,845 (3,259 + 560 input + 25 output + 1 in the routed repair) | 3,845, none added | hold stage, routed repair, kit ECO |
+| Hold cells | well below 3,866 | **missed**: 3,845 (3,259 + 560 input + 25 output + 1 in the routed repair), only 21 below | 3,845, none added | hold stage, routed repair, kit ECO |
 | SLVT share | at most 25% of cells | 1.91% | 2.03% | `scripts/figures.sh` |
 | Outline, utilization | 3:2, 50 to 54% | 283.5 x 189 um, 51.5% | same, 51.5% | `scripts/figures.sh` |
 | Routing, DRC, LVS | no violation | 0, 0, pass | 0 (330 nets routed again), 0, pass | `signoff` routing, drc, lvs |
@@ -69,6 +119,15 @@ it on run E's database and run G is the run of record.
 | Hand-off views | build and read back | 11 of 11 | 12 of 12 | `make handoff` |
 
 Open and known weaknesses (`runs/08_routed_repair.rst`):
+
+* The hold-cell count, 3,845, is not well below the first pass's 3,866: that
+  target was missed, and release 1.1 takes up its causes.
+* `scripts/figures.sh` printed the timer's setup skew for `clk_ctl`, 219.3 ps
+  at SS, without a word. It is not skew between registers but the timer's
+  clock-gating setup check of the control clock's gate: `ctl_phase_reg/CLK`
+  at 302.0 ps against `u_clock_gate.u_icg/CLK` at 103.7 ps, plus 30 ps of
+  uncertainty, less 9 ps of pessimism removal. The script now names the two
+  pins and calls the figure a clock-gating setup check.
 
 * `signoff/pending` is empty. Release 1.0 is commit `59377b0`, which records run G: `signoff run --release` passed there for both configurations on run G's build (29 and 30 checks, `record` among them). Nothing is open.
 * The routed repair closed run E's leaf by a larger driver and a new route
@@ -102,8 +161,9 @@ signoff/dedup_engine.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with `flow/ci_check.tcl` and
 `scripts/check_floorplan.tcl`, `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed in 21 minutes on 4 threads at commit `59377b0`, on a
-fresh worktree beside two release runs.
+HOME unset passed in 40 minutes on 3 threads at commit `31b35f4`, on a
+fresh worktree beside two flow runs; later commits change no file that it
+runs but `flow/hold_ports.tcl`, which it does not reach.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
