@@ -90,7 +90,7 @@ Clock tree                  +13.8      0          +9.2 (FF)              26,681 
 Global route                -13.6      -50                                27,135       no overflow, 53%
 Detailed route                                                                         0 violations
 Routed extraction, SS       -47.4      -1,084                                          swap ECO's own extraction
-Swap ECO, SLVT swaps        -2.7       -4                                              still running at landing
+Swap ECO, SLVT swaps        -2.7       -4                                              the stage's check stopped here
 ==========================  =========  =========  ==========  ========  ===========  ================================
 
 On the routed extraction (``build/eco/routed.spef``), before any repair,
@@ -113,8 +113,11 @@ Timer's ``clk`` setup skew          212.0 ps, the control      information
                                     gate's clock-gating check
 ==================================  =========================  ================
 
-Run H was still in its swap ECO stage when this record was written, and the
-session ended before its final stage, so no sign-off exists for it. The
+Run H stopped in its swap ECO: its SLVT swaps left setup at -2.7 ps at SS,
+and the stage's own check (``flow/eco_check.tcl``) stops on any setup miss
+(``eco: setup misses by 2.7129e-12 after the swaps``). Release 1.0's routed
+extraction read -27.9 ps before the same swaps, run H's -47.4 ps. So no final
+database and no sign-off exist for run H. The
 sign-off's power check was tried on its routed database with a scratch
 configuration: it cannot run there, because the netlist written from the
 routed database has its ports split into bits (``the final netlist lacks

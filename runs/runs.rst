@@ -30,9 +30,9 @@ routed repair stage on run E's database that was not recorded, and runs 39
 to 42 are run G, the clean-checkout run of record: its databases up to the
 swap ECO are byte for byte those of run E, so its clock tree and global
 route rows repeat run E's figures. Runs 43 to 47 are run H, release 1.1's
-first gated run at ``ab78878``, which had reached its swap ECO when the
-session ended; row 47 is the swap ECO's own extraction after its SLVT
-swaps, not a sign-off.
+first gated run at ``ab78878``, which stopped in its swap ECO on a setup
+miss; row 47 is the swap ECO's own extraction after its SLVT swaps, not a
+sign-off.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record

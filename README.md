@@ -26,10 +26,10 @@ own bench, mutants 90.0% and 85% with the same six survivors, throughput
 0.9798 records per cycle (commit `81862ee` on, `make function`).
 
 **Release 1.1 is not signed off, and nothing of it is released.** Run H (`runs/10_clock_gating.rst`) is `make signoff-frozen THREADS=8` at
-`ab78878` in a new worktree with an empty build folder. It reached its swap
-ECO when this was written: detailed routing ended with 0 violations, and
-SLVT swaps took setup at SS from -47.4 ps to -2.7 ps on the routed
-extraction. No final database, sign-off, power figure, kit-update ECO or
+`ab78878` in a new worktree with an empty build folder. Detailed routing
+ended with 0 violations, and the swap ECO's SLVT swaps took setup at SS from
+-47.4 ps to -2.7 ps on the routed extraction, where the stage's check
+stopped the run (release 1.0 read -27.9 ps before the same swaps). No final database, sign-off, power figure, kit-update ECO or
 hand-off view of release 1.1 exists, and `signoff/pending` lists power for
 both configurations and the two clock figures that run H misses.
 
@@ -48,7 +48,8 @@ both configurations and the two clock figures that run H misses.
 Open for release 1.1 (each in `runs/10_clock_gating.rst`):
 
 * Power is not measured: the final stage, which joins the netlist's ports
-  into the RTL's buses for sign-off, was not reached.
+  into the RTL's buses for sign-off, was not reached. Setup after routing
+  is 20 ps worse than release 1.0's, more than the swap ECO's Vt swaps mend.
 * Insertion delay and skew at SS miss on gated sinks. The tree stage's
   estimate (358.6 ps) read 21 ps under the routed extraction, so the gate
   copies' place in the tree needs another pass.
