@@ -169,6 +169,45 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# The tree builder counts the control clock's gate on the tap net as a macro
+# sink and builds the register tree behind a root buffer of its own, which
+# then drives one load, the register tree's first buffer, and adds one stage
+# to every clk register (22.4 ps at SS on run H's routed extraction). The
+# register tree's net is joined to the tap net and that buffer goes.
+set register_root ""
+foreach pin [$tap_net getITerms] {
+  if {![$pin isInputSignal]} continue
+  set inst [$pin getInst]
+  if {[string match clkbuf_regs_* [$inst getName]]} {
+    if {$register_root ne ""} {
+      error "two register roots on clk_tap"
+    }
+    set register_root $inst
+  }
+}
+if {$register_root eq ""} {
+  error "no register root buffer on clk_tap"
+}
+set register_net [[$register_root findITerm Y] getNet]
+set register_loads {}
+foreach pin [$register_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend register_loads $pin
+  }
+}
+if {[llength $register_loads] != 1} {
+  error "register root [$register_root getName] drives [llength $register_loads] loads, not one"
+}
+foreach pin $register_loads {
+  $pin disconnect
+  $pin connect $tap_net
+}
+set register_name [$register_root getName]
+[$register_root findITerm A] disconnect
+odb::dbInst_destroy $register_root
+odb::dbNet_destroy $register_net
+puts "cts: register root $register_name removed, its load on clk_tap"
+
 # ============================================================================
 # Leaves on their nearest branch
 # ============================================================================

@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan flops may take their SLVT twins here, though synthesis and repair
+# keep every flop LVT. Run H's worst paths started at merge-tree head
+# registers whose LVT clock-to-output took 91 ps at SS, and its swaps left
+# setup at -2.7 ps on two endpoints with the flops barred; with them allowed
+# the same swaps met setup on run H's routed database (+0.26 ps, 103 swaps,
+# 28 of them flops). The hold sessions after this one take any path that
+# the faster flops break.
+unset_dont_use [get_lib_cells */SDF*_ASAP7_75t_SL]
 set swaps [trim_by_twins 0 build/eco/slew.rpt]
 report_check_types -max_slew -violators
 

@@ -25,6 +25,8 @@ report_tns
 # Every net is routed and extracted here. What setup or slew misses is taken
 # by SLVT twins (flow/edits.tcl), so that no wire changes; the final stage
 # applies the list to the routed database.
+# Scan flops may take SLVT twins, as in the swap ECO (flow/eco.tcl)
+unset_dont_use [get_lib_cells */SDF*_ASAP7_75t_SL]
 set swaps [trim_by_twins $trim_margin_ps build/eco_route/slew.rpt]
 set figures_after [timing_figures]
 report_tns
