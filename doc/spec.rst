@@ -505,7 +505,11 @@ stretch to the tree's root buffer at the centre. The trunk's nets are routed
 on M6 (east) and M7 (south) under a rule of double width and spacing. The
 tree builder takes over at the centre, with SLVT buffers and leaves of at
 most 30 sinks within 60 um. The control clock gets its own tree behind the
-clock gate.
+clock gate. The tree builder takes that gate on the tap net for a macro and
+puts the register tree behind a root buffer of its own, which then drives a
+single load. That buffer is removed and the register tree hangs on the tap
+net, which takes one stage (22.4 ps at SS in run H) off every ``clk``
+register.
 
 After the tree is built, a leaf buffer more than 40 um from its branch buffer
 moves to a branch of the same level within 40 um whose fanout stays at most
@@ -647,7 +651,11 @@ last round of design repair alone. The timing repair keeps every buffer: in
 run C it took out the middle buffer of a repaired long wire after the
 round's design repair, and that net reached 419 ps of slew at sign-off.
 
-After routing, hold misses are mended by swapping delay cells, buffers and
+After routing, setup misses on the extraction are mended by swapping cells
+of the failing paths to their SLVT twins, which share the layout. Scan flops
+may take their SLVT twin only here, since their LVT clock-to-output (91 ps at
+SS on a merge-tree head register of run H) starts the worst paths. Hold
+misses are then mended by swapping delay cells, buffers and
 scan flops to their RVT twins, which share the layout, so no wire changes;
 the swap keeps 5 ps at FF on the extraction itself, where no estimate is
 left to cover. It runs once on the flow's constraints and once on the

@@ -158,6 +158,12 @@ foreach net $trunk_nets {
 # The control clock runs behind its gate, so its net is listed beside the
 # tap net, or it would get no tree of its own.
 set gate_net [[[$block findInst $control_clock_gate] findITerm GCLK] getNet]
+set control_sinks {}
+foreach pin [$gate_net getITerms] {
+  if {[$pin isInputSignal]} {
+    dict set control_sinks [[$pin getInst] getName] 1
+  }
+}
 clock_tree_synthesis \
   -clk_nets        [list clk_tap [$gate_net getName]] \
   -root_buf        $tree_root_buffer \
@@ -399,6 +405,7 @@ puts "cts: $idle tree buffers left without a load removed"
 # of 49 um at 66.7 ps.
 set gate_leaves [tree_leaves $gate_net]
 set split_leaves {}
+set register_twins {}
 foreach leaf [concat $leaves $gate_leaves] {
   set net [[$leaf findITerm Y] getNet]
   set box [$net getTermBBox]
@@ -437,8 +444,15 @@ foreach leaf [concat $leaves $gate_leaves] {
   puts [format "cts: %s split, %.1f um of sinks, %d of %d sinks on %s" [$leaf getName] \
     [expr {double([$box dx] + [$box dy]) / $units}] [expr {[llength $sinks] - $half}] [llength $sinks] [$twin getName]]
   lappend split_leaves $twin
+  if {[lsearch -exact $leaves $leaf] >= 0} {
+    lappend register_twins $twin
+  }
 }
-set leaves [concat $leaves $split_leaves]
+
+# Only halves of clk leaves join the leaves that the gate copies, branch
+# splits and SRAM gates are fed beside, so none of those can reach the
+# control clock's tree
+set leaves [concat $leaves $register_twins]
 
 # A leaf whose sinks spread wide drives more wire than its buffer can turn
 # within the clock pin slew limit at TT (82 ps at 18 fF of wire in the third
@@ -732,6 +746,50 @@ foreach gate $sram_gates {
 }
 global_connect
 detailed_placement
+
+# Clock of every sink
+# Every edit above rewires clock nets by location, so each flop and SRAM is
+# traced back to the root: behind the control gate exactly when it was
+# there before the tree.
+proc behind_control_gate {pin} {
+  set net [$pin getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      error "[[$pin getInst] getName] has a clock pin on no net"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq $::control_clock_gate} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+}
+set wrong_clock 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [$inst findITerm $sram_clock_pin]
+  } elseif {[regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]} {
+    set pin [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {[behind_control_gate $pin] != [dict exists $control_sinks [$inst getName]]} {
+    puts "cts: [$inst getName] is on the wrong clock"
+    incr wrong_clock
+  }
+}
+if {$wrong_clock > 0} {
+  error "$wrong_clock clock sinks moved between clk and the control clock"
+}
 
 
 # ============================================================================
