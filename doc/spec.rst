@@ -533,7 +533,8 @@ the same sinks as without gates. Once the leaves are fixed as above, the
 gated flops below each branch buffer are handed to copies of their gate
 (``ICGx5``, SLVT). A leaf of at most 20 flops of one gate alone becomes a
 copy in its place, and the other flops of each gate there are split into
-copies of at most 20 flops within a 45 um half-perimeter. A copy is fed from
+copies of at most 20 flops within a 30 um half-perimeter. A one-gate leaf
+wider than 30 um is split the same way. A copy is fed from
 the branch's net and placed among its flops, so a gated flop passes as many
 stages as a free one. The copies are ``ICGx5`` because its clock pin takes
 2.4 fF against 6.4 fF on ``ICGx8DC``, whose copies slowed the branch
@@ -542,9 +543,13 @@ left without flops is removed. A branch net that ends with more than 12
 loads is split by location, and each further part gets a buffer of the
 branch's cell, fed from the nearest buffer of the level above that drives at
 most six loads. Each SRAM's gate (``ICGx8DC``) stands beside its clock pin,
-outside the macro's halo, fed from the same net as the nearest leaf buffer.
-The SRAM clock so passes as many stages as a register's, and its 25 fF pin
-loads no register leaf. The scan chains are stitched leaf by leaf after the
+outside the macro's halo, fed from the net that drives the branch buffer of
+the nearest leaf. The SRAM clock so passes one stage fewer than a
+register's, and its 25 fF pin loads no register leaf. The SRAM inputs need
+about 50 ps of hold at FF, and fed beside the leaf (run I) they took 1,806
+delay cells, while setup into and out of the macros keeps more than 570 ps
+at SS. One stage earlier, the tree stage's functional hold repair placed
+2,490 delay cells in place of 3,306 on the same placement. The scan chains are stitched leaf by leaf after the
 hand-over (section 9), each gate copy counting as a leaf.
 
 The following table gives the delay budget at SS from the ``clk`` port to a

@@ -523,7 +523,7 @@ set feeds {}
 foreach leaf $leaves {
   dict lappend feeds [[$leaf findITerm A] getNet] $leaf
 }
-set span_limit [expr {round($tree_split_leaf_span * $units)}]
+set span_limit [expr {round($gate_copy_span * $units)}]
 set copies 0
 set emptied 0
 set used {}
@@ -544,7 +544,8 @@ dict for {feed feed_leaves} $feeds {
       }
     }
     if {$free == 0 && [dict size $leaf_groups] == 1
-        && [llength [lindex [dict values $leaf_groups] 0]] <= $gate_copy_size} {
+        && [llength [lindex [dict values $leaf_groups] 0]] <= $gate_copy_size
+        && [item_span [lindex [dict values $leaf_groups] 0]] <= $span_limit} {
       lappend pure [list [lindex [dict keys $leaf_groups] 0] [lindex [dict values $leaf_groups] 0] $leaf]
       continue
     }
@@ -732,6 +733,12 @@ foreach gate $sram_gates {
   if {$feed eq "NULL"} {
     error "leaf [$leaf getName] has no input net"
   }
+  # The SRAM's inputs need about 50 ps of hold at FF, which took 1,806
+  # delay cells (run I's tree stage, bare slack -31.8 to +27.6 ps, median
+  # -4.3 ps), while its registered inputs leave setup to spare. The gate is
+  # therefore fed one stage above the leaf, from the net of the leaf's
+  # branch buffer.
+  set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
   set width [[$gate getMaster] getWidth]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $halo_x - $gap - $width}]

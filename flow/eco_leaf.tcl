@@ -28,7 +28,7 @@ check_timing_views
 # the same file, with estimates on the nets left without wires.
 file mkdir build/eco_route/reports
 set figures_before [time_routed build/eco_route/routed.spef constraints/$design.sdc]
-set rows [leaf_edit $leaf_clock_buffers [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]]
+set rows [leaf_edit $leaf_clock_drivers [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]]
 write_db build/eco_route/leaf.odb
 
 stage_report build/eco_route/reports/leaf.rpt "Clock pin slew at TT, flow constraints" [concat \

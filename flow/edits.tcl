@@ -9,8 +9,14 @@ if {![info exists ::edit_tag]} {
   set ::edit_tag eco
 }
 
-# Clock buffers that a slow leaf's driver may take, smallest first
-set leaf_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Cells that a slow leaf's driver may take, smallest first. A clock gate
+# copy drives its flops as a leaf buffer does; ICGx8DC is the strongest gate
+# (run H's routed repair left one ICGx5 copy of 20 flops at 82.2 ps of clock
+# pin slew at TT).
+set leaf_clock_drivers {
+  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  {ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+}
 # ============================================================================
 # Database figures
 # ============================================================================
@@ -353,13 +359,13 @@ proc slow_leaf_drivers {target} {
   return [dict keys $drivers]
 }
 
-# The driver of each clock pin above target takes the next buffer of
-# buffers, and the round repeats while any such pin is left, up to rounds.
+# The driver of each clock pin above target takes the next cell of its
+# ladder, and the round repeats while any such pin is left, up to rounds.
 # The leaf keeps its present parasitics here, which the larger buffer's pin
 # barely moves, and is routed again after the last edit. Returns a dict of
 # two dicts: resized (instance to new master) and stuck (instance to its
 # master, already the largest or no clock buffer of the list).
-proc resize_slow_leaves {buffers target rounds} {
+proc resize_slow_leaves {ladders target rounds} {
   set resized {}
   set stuck {}
   for {set round 0} {$round < $rounds} {incr round} {
@@ -368,6 +374,12 @@ proc resize_slow_leaves {buffers target rounds} {
     foreach name $drivers {
       set inst [get_cells $name]
       set master [get_property $inst ref_name]
+      set buffers {}
+      foreach ladder $ladders {
+        if {[lsearch -exact $ladder $master] >= 0} {
+          set buffers $ladder
+        }
+      }
       set position [lsearch -exact $buffers $master]
       if {$position < 0 || $position == [llength $buffers] - 1} {
         dict set stuck $name $master
@@ -407,14 +419,41 @@ proc route_open_nets {drc_report} {
   }
   puts "$::edit_tag: [llength $unrouted] nets to route"
   file delete $drc_report
-  if {[llength $unrouted] > 0} {
-    detailed_route \
-      -output_drc      $drc_report \
-      -droute_end_iter $::route_iterations \
-      -save_guide_updates \
-      -verbose 1
-  } else {
+  if {[llength $unrouted] == 0} {
     close [open $drc_report w]
+  }
+
+  # The router can stop with DRT-1231 on a pin of a net that no edit touched
+  # (run H: a scan flop's SE pin beside no new cell). That net loses its
+  # wires too, and the router runs again.
+  set router_log [file rootname $drc_report]_router.log
+  set command [list detailed_route \
+    -output_drc      $drc_report \
+    -droute_end_iter $::route_iterations \
+    -save_guide_updates \
+    -verbose 1]
+  for {set attempt 0} {[llength $unrouted] > 0} {incr attempt} {
+    if {![catch {tee -file $router_log $command} message]} {
+      break
+    }
+    set log [open $router_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
+      error "$::edit_tag: detailed routing failed: $message"
+    }
+    foreach {line pin_name} $pins {
+      set inst [$block findInst [file dirname $pin_name]]
+      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "$::edit_tag: no net on $pin_name"
+      }
+      set net [$pin getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$::edit_tag: [$net getName] at $pin_name loses its wires after DRT-1231"
+    }
   }
   set left [unrouted_nets]
   if {[llength $left] > 0} {
@@ -558,10 +597,10 @@ proc time_routed {spef sdc} {
 # next buffer of buffers; resized drivers are legalized and both of their
 # nets lose their wires and get incremental global routes. Returns the
 # report rows.
-proc leaf_edit {buffers target} {
+proc leaf_edit {ladders target} {
   start_edits
   set before [snapshot]
-  set leaves [resize_slow_leaves $buffers $target 4]
+  set leaves [resize_slow_leaves $ladders $target 4]
   set resized [dict get $leaves resized]
   set figures [timing_figures]
   set touched 0

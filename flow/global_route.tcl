@@ -79,9 +79,19 @@ proc route_round {name repair_timing} {
   report_worst_slack -max
   report_tns
 }
+# The tree stage's delay cells are on hold paths alone. Resized by this
+# repair (38 of them took BUFx2 or BUFx4 in run H), they made the worst hold
+# misses of the routed extraction (-23.9 ps at FF on a scan hop), so they
+# are held until the rounds are over.
+set hold_cell_insts [get_cells -quiet -filter "ref_name =~ HB*" *]
+if {[llength $hold_cell_insts] == 0} {
+  error "no hold cell found before the repair rounds"
+}
+set_dont_touch $hold_cell_insts
 route_round 1 1
 route_round 2 1
 route_round design 0
+unset_dont_touch $hold_cell_insts
 puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations on global routes"
 report_check_types -max_slew -max_capacitance -violators
 

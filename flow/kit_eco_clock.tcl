@@ -15,7 +15,7 @@ set timing_corner TT
 source flow/kit_eco_load.tcl
 check_timing_views
 set figures_before [time_routed $kit_eco_dir/cells/updated.spef constraints/$design.sdc]
-set rows [leaf_edit $leaf_clock_buffers [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]]
+set rows [leaf_edit $leaf_clock_drivers [expr {$clock_slew_limit_ps - $clock_slew_margin_ps}]]
 file mkdir $kit_eco_dir/clock
 write_db $kit_eco_dir/clock/$design.odb
 

@@ -160,6 +160,10 @@ set tree_split_leaf_span  45.0
 # estimates, against 359 ps with ICGx5 copies of up to 20 flops.
 set gate_cell           ICGx5_ASAP7_75t_SL
 set gate_copy_size      20
+# Leaf nets route mostly on M2 and M3. In run H two ICGx5 copies of 12 flops
+# over 41 and 43 um (half-perimeter) took 83 and 101 um of wire and 74 to
+# 82 ps of clock pin slew at TT, and no copy under 34 um took over 66 um.
+set gate_copy_span      30.0
 set sram_gate_cell      ICGx8DC_ASAP7_75t_SL
 set setup_passes        10
 # The first full pass met hold at FF by 7 ps on placement estimates and
