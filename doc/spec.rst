@@ -591,6 +591,33 @@ the select fanout to 130 loads and a 2:1 select. The sorter's path is a 65-bit
 compare against the broadcast record and a 3:1 select. SRAM read data is
 registered before any logic. Cells are LVT, with SLVT at most 25% of cells.
 
+Synthesis and repair leave out the cells in the table below, each for the
+reason given. Trial L allowed the small drives and the RVT cells at the
+commit of run I, with every other setting unchanged. At the present outline
+the design then placed at 47% utilization, so a 3:2 outline at 52% was
+derived (269.73 x 179.82 um). There, global routing had no overflow, but
+setup missed by 80.8 ps at SS after the stage's repair, against 19.7 ps in
+run I with the cells left out, and utilization came to 54.3%. Of 104,267
+cells, 64,935 took an ``xp`` or ``x1p`` drive (37,379 of them ``xp33``) and
+5,752 were RVT. A routed trial of the same change at
+``81862ee`` ended detailed routing with one M1 spacing violation after 1 h 54
+min, against none after about an hour with the stock list.
+
+====================  ==========================================================
+Cells left out        Reason
+====================  ==========================================================
+``xp``, ``x1p``       setup missed by 80.8 ps at SS on global routes in trial L,
+                      against 19.7 ps without them (run I)
+RVT (``_R``)          trial L, as above; the routed swaps take RVT twins for hold
+``DFFHQx4``           has ``Q`` and no scan twin, so every flop maps to ``DFFHQN``
+``DFFLQ``, ``DHL``,   the RTL has no latch and no falling-edge register, and
+``DLL``               the chains need no lockup latch
+``ICG``               clock gates come from the RTL's wrapper, and the tree
+                      stage picks their cells
+``SDF``               scan flops come from the scan swap, and only the routed
+                      setup swaps change their threshold voltage
+====================  ==========================================================
+
 Port budgets are input and output delays against the mean clock arrival at
 the port registers.
 
