@@ -543,14 +543,16 @@ left without flops is removed. A branch net that ends with more than 12
 loads is split by location, and each further part gets a buffer of the
 branch's cell, fed from the nearest buffer of the level above that drives at
 most six loads. Each SRAM's gate (``ICGx8DC``) stands beside its clock pin,
-outside the macro's halo, fed from the net that drives the branch buffer of
-the nearest leaf. The SRAM clock so passes one stage fewer than a
-register's, and its 25 fF pin loads no register leaf. The SRAM inputs need
+outside the macro's halo, fed like a new branch buffer from the nearest
+buffer of the level above the branches that drives at most six loads. The
+SRAM clock so passes one stage fewer than a register's, and its 25 fF pin loads no register leaf. The SRAM inputs need
 about 50 ps of hold at FF, and fed beside the leaf (run I) they took 1,806
 delay cells, while setup into and out of the macros keeps more than 570 ps
 at SS. One stage earlier, the tree stage's functional hold repair placed
-2,490 delay cells in place of 3,306 on the same placement. The scan chains are stitched leaf by leaf after the
-hand-over (section 9), each gate copy counting as a leaf.
+2,439 delay cells in place of 3,306 on the same placement, and the latest
+sink came at 349.3 ps on the tree stage's estimate. The scan chains are
+stitched leaf by leaf after the hand-over (section 9), each gate copy
+counting as a leaf.
 
 The following table gives the delay budget at SS from the ``clk`` port to a
 register's clock pin. The measured column is the latest arrival along one

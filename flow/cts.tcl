@@ -481,19 +481,6 @@ puts "cts: $widened wide leaves on $tree_wide_leaf_buffer"
 # placement mixes in one leaf made 1,189 copies of 6 flops on average, and
 # split over the whole die the copies hung on distant branches and came
 # 8 ps later. A leaf buffer left without flops goes.
-proc nearest_leaf {leaves x y} {
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
 
 # Items {object x y} in the given number of groups of near-equal size, by
 # halving along the longer spread
@@ -728,17 +715,17 @@ foreach gate $sram_gates {
   set macro [$pin getInst]
   set box [$macro getBBox]
   lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [nearest_leaf $leaves $pin_x $pin_y] leaf distance
-  set feed [[$leaf findITerm A] getNet]
-  if {$feed eq "NULL"} {
-    error "leaf [$leaf getName] has no input net"
-  }
   # The SRAM's inputs need about 50 ps of hold at FF, which took 1,806
   # delay cells (run I's tree stage, bare slack -31.8 to +27.6 ps, median
   # -4.3 ps), while its registered inputs leave setup to spare. The gate is
-  # therefore fed one stage above the leaf, from the net of the leaf's
-  # branch buffer.
-  set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  # therefore fed one stage above the leaves, by the nearest lightly loaded
+  # buffer of that level. Fed by the nearest leaf's own grandparent, 57 um
+  # away, one gate delayed that buffer's other branches by 17.5 ps.
+  set upper [upper_for $uppers $pin_x $pin_y [expr {$tree_branch_fanout / 2}]]
+  if {$upper eq ""} {
+    error "no tree buffer above the leaves for [$macro getName]"
+  }
+  set feed [[$upper findITerm Y] getNet]
   set width [[$gate getMaster] getWidth]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $halo_x - $gap - $width}]
@@ -748,8 +735,9 @@ foreach gate $sram_gates {
   $gate setLocation $x $pin_y
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $feed
-  puts [format "cts: %s/%s on %s, fed like %s, %.1f um away" [$macro getName] $sram_clock_pin \
-    [$gate getName] [$leaf getName] [expr {double($distance) / $units}]]
+  lassign [$upper getLocation] upper_x upper_y
+  puts [format "cts: %s/%s on %s, fed by %s, %.1f um away" [$macro getName] $sram_clock_pin \
+    [$gate getName] [$upper getName] [expr {double(abs($upper_x - $x) + abs($upper_y - $pin_y)) / $units}]]
 }
 global_connect
 detailed_placement

@@ -421,20 +421,54 @@ proc route_open_nets {drc_report} {
   file delete $drc_report
   if {[llength $unrouted] == 0} {
     close [open $drc_report w]
+    return 0
+  }
+  route_with_retries $drc_report
+
+  # Run I's routed repair left 15 markers, shorts and spacing on M3 between
+  # a rerouted net and its neighbours, which the router's own iterations
+  # did not clear. Every net of a marker loses its wires and is routed
+  # again, twice at most.
+  for {set round 0} {$round < 2 && [drc_count $drc_report] > 0} {incr round} {
+    set report [open $drc_report]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+      dict set names $name 1
+    }
+    close $report
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if {$cleared == 0} break
+    puts "$::edit_tag: [drc_count $drc_report] markers left, $cleared of their nets routed again"
+    route_with_retries $drc_report
   }
 
-  # The router can stop with DRT-1231 on a pin of a net that no edit touched
-  # (run H: a scan flop's SE pin beside no new cell). That net loses its
-  # wires too, and the router runs again.
+  set left [unrouted_nets]
+  if {[llength $left] > 0} {
+    error "$::edit_tag: [llength $left] nets without wires after routing, first [lindex $left 0]"
+  }
+  return [llength $unrouted]
+}
+
+# The router can stop with DRT-1231 on a pin of a net that no edit touched
+# (run H: a scan flop's SE pin beside no new cell). That net loses its
+# wires too, and the router runs again.
+proc route_with_retries {drc_report} {
+  set block [ord::get_db_block]
   set router_log [file rootname $drc_report]_router.log
   set command [list detailed_route \
     -output_drc      $drc_report \
     -droute_end_iter $::route_iterations \
     -save_guide_updates \
     -verbose 1]
-  for {set attempt 0} {[llength $unrouted] > 0} {incr attempt} {
+  for {set attempt 0} {1} {incr attempt} {
     if {![catch {tee -file $router_log $command} message]} {
-      break
+      return
     }
     set log [open $router_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
@@ -455,11 +489,6 @@ proc route_open_nets {drc_report} {
       puts "$::edit_tag: [$net getName] at $pin_name loses its wires after DRT-1231"
     }
   }
-  set left [unrouted_nets]
-  if {[llength $left] > 0} {
-    error "$::edit_tag: [llength $left] nets without wires after routing, first [lindex $left 0]"
-  }
-  return [llength $unrouted]
 }
 
 # ============================================================================
