@@ -160,6 +160,25 @@ reset, keeps toggling through a control reset alone, and starts toggling in
 the first cycle after a reset ends (*dedup_engine: Batch Deduplication Sort
 Engine*, section 5.2).
 
+3.3 Clock gating
+----------------
+
+Release 1.1 gates 38 register groups and SRAM clocks inside the block
+(*dedup_engine: Batch Deduplication Sort Engine*, section 4.1). Each gate is
+the kit ICG, with ``scan_en`` as its test enable, and stands in the clock
+tree at the depth of a leaf buffer, so every figure of section 3.1 counts the
+gated sinks. Nothing of the gating is visible at the ports. The only clock
+pin stays ``clk``, no gated clock leaves the block, and no port changes its
+timing or its function with the gates. A port register behind a gate is
+timed through the gate, and the block's timing models include the gate in
+its clock latency.
+
+With ``scan_en`` high every gate passes the clock, so in ``shift`` every
+register and SRAM is clocked in every cycle. In ``func`` a gated group or
+SRAM is clocked only in cycles in which its enable is high, so the block's
+clock power follows its activity. The power of section 7 is that of the
+sustained workload.
+
 4. Resets
 =========
 
