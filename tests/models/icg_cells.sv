@@ -2,6 +2,8 @@
 // icg_cells.sv    Models of the clock gates that the flow places
 // ----------------------------------------------------------------------------
 
+// The tree stage's gate cells share the function of the RTL's gate cell,
+// whose model the testbench holds
 // verilator lint_off DECLFILENAME
 module ICGx5_ASAP7_75t_SL (
   output logic GCLK,
@@ -10,16 +12,7 @@ module ICGx5_ASAP7_75t_SL (
   input  logic CLK
 );
 
-  logic enable_latch;
-
-  // Transparent while CLK is low
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.GCLK, .ENA, .SE, .CLK);
 
 endmodule
 
@@ -30,15 +23,6 @@ module ICGx8DC_ASAP7_75t_SL (
   input  logic CLK
 );
 
-  logic enable_latch;
-
-  // Transparent while CLK is low
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.GCLK, .ENA, .SE, .CLK);
 
 endmodule
