@@ -51,8 +51,13 @@ and met two faults there:
 
 Run I's routed repair then left 15 markers (five shorts and ten spacing
 markers, on M3 between one rerouted net and its neighbours), which the
-router's iterations did not clear. The repair now routes again every net of
-a marker, twice at most (``616ceb4``).
+router's iterations did not clear. The rerouted net is a ``scan_en`` branch
+(``net20080``, nine pins), one of whose pins is the resized gate copy. The
+repair now routes again every net of a marker, twice at most (``616ceb4``).
+On run I's database that did not help: the eight nets of the markers were
+routed again twice, from the same guides, and the same 15 markers came back
+at the same places. A retry that also renews the nets' global routes is
+still to be written.
 
 Run I
 =====

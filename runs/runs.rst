@@ -32,7 +32,10 @@ swap ECO are byte for byte those of run E, so its clock tree and global
 route rows repeat run E's figures. Runs 43 to 47 are run H, release 1.1's
 first gated run at ``ab78878``, which stopped in its swap ECO on a setup
 miss; row 47 is the swap ECO's own extraction after its SLVT swaps, not a
-sign-off.
+sign-off. Runs 48 to 53 are run I at ``1ec833b``, whose routed-repair
+scripts came from ``c8d0d86``; row 53 is its routed trim on the extraction,
+and its tree put 180 ``clk`` registers behind the control gate, so it is not
+a valid design.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -84,4 +87,10 @@ sign-off.
 45  ab78878   glob. route  -13.6     -50                     0          8               27,135       10_clock_gating
 46  ab78878   det. route                                           0    8                            10_clock_gating
 47  ab78878   swap ECO     -2.7      -4                                 8                            10_clock_gating
+48  1ec833b   placement    -1.8      -12                                8     97,085    25,920       11_gated_closure
+49  1ec833b   clock tree   +13.5     0            +9.3                  8               26,283       11_gated_closure
+50  1ec833b   glob. route  -19.7     -58                     0          8               27,121       11_gated_closure
+51  1ec833b   det. route                                           0    8                            11_gated_closure
+52  1ec833b   swap ECO     +3.7      0                                  8                            11_gated_closure
+53  1ec833b   routed trim  +4.6      0                            15    8                            11_gated_closure
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
