@@ -703,10 +703,13 @@ the swaps left one item each that no twin could mend: a clock leaf of 30
 sinks whose detailed route went to M2 and M3 (72.7 ps of clock pin slew at
 TT in run E), and a hold path whose cells had no twin left (-6.7 ps at FF on
 one SRAM data input in run E). At TT, the driver of each leaf with a clock
-pin within 1.5 ps of the 60 ps limit takes the next clock buffer up, and
-both of its nets lose their wires. At FF, paths under the 5 ps hold margin
+pin within 1.5 ps of the 60 ps limit takes the next clock buffer up, or, for
+a gate copy, ``ICGx8DC``, and both of its nets lose their wires. At FF, paths under the 5 ps hold margin
 get delay cells. Each new or changed cell is legalized, its nets get
-incremental global routes, and the detailed router routes them. Setup at
+incremental global routes, and the detailed router routes them. Where the
+router stops on a pin without an access point (DRT-1231), that pin's net
+loses its wires and the router runs again. Where it leaves markers, the
+nets of the markers are routed again, twice at most. Setup at
 SS is then judged on a new extraction and kept 3 ps clear by SLVT twins,
 which the final stage applies without touching a wire.
 

@@ -16,52 +16,55 @@ by `make picture` from its final DEF.
 
 ## Release 1.1: open
 
-Release 1.1 cuts power by clock gating. The RTL now gates 38 register
-groups and SRAMs on the kit ICG, with `scan_en` as the test enable
-(specification, section 4.1, reviewed as DR-20 to DR-25), and the tree
-stage hands each gated flop to a copy of its gate at the depth of a leaf
-buffer (section 7). The function holds on the locked bench of release 1.0:
-15 of 15 runs, coverage 99.4% of lines and 98.3% of branches by the design's
-own bench, mutants 90.0% and 85% with the same six survivors, throughput
-0.9798 records per cycle (commit `81862ee` on, `make function`).
+Release 1.1 cuts power by clock gating. The RTL gates 38 register groups and
+SRAMs on the kit ICG, with `scan_en` as the test enable (specification,
+section 4.1, reviewed as DR-20 to DR-25), and the tree stage hands each gated
+flop to a copy of its gate at the depth of a leaf buffer (section 7). The
+function holds on the locked bench of release 1.0: 15 of 15 runs, coverage
+99.4% of lines and 98.3% of branches by the design's own bench, mutants
+90.0% and 85% with the same six survivors, throughput 0.9798 records per
+cycle (commit `81862ee` on, `make function`).
 
-**Release 1.1 is not signed off, and nothing of it is released.** Run H (`runs/10_clock_gating.rst`) is `make signoff-frozen THREADS=8` at
-`ab78878` in a new worktree with an empty build folder. Detailed routing
-ended with 0 violations, and the swap ECO's SLVT swaps took setup at SS from
--47.4 ps to -2.7 ps on the routed extraction, where the stage's check
-stopped the run (release 1.0 read -27.9 ps before the same swaps). No final database, sign-off, power figure, kit-update ECO or
-hand-off view of release 1.1 exists, and `signoff/pending` lists power for
-both configurations and the two clock figures that run H misses.
+**Release 1.1 is not signed off, and nothing of it is released.**
+RUN_R_STATUS
 
-| Target | Specification | Release 1.0, run G | Release 1.1, run H (`ab78878`) | Source |
+Run I (`runs/11_gated_closure.rst`) is `make signoff THREADS=10` at
+`1ec833b`, whose routed-repair scripts were those of `c8d0d86`. It was the
+first gated run to reach a final database, with the clock figures below, but
+its tree put 180 `clk` registers behind the control clock's gate, so it is
+not a valid design. Runs H and I share that fault. Since `f0e90a5` the tree
+stage cannot make it and stops if any sink changes clocks. Run I's sign-off
+was stopped in its gate-level simulations, so no power figure of release 1.1
+exists yet, and `signoff/pending` lists power for both configurations.
+
+| Target | Specification | Release 1.0, run G | Release 1.1, run I (`1ec833b`) | Source |
 |---|---|---|---|---|
 | Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured (plan: about 31.5 mW less, an estimate) | `signoff` power |
 | Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells after the tree | `make activity`, tree stage |
-| Insertion delay `clk`, SS | 350 ps | 334.7 ps | **379.7 ps** on the routed extraction | `scripts/figures.sh` |
-| Skew `clk`, SS | 80 ps | 53.1 ps | **97.1 ps** on the routed extraction | `scripts/figures.sh` |
-| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 242.0 ps | `scripts/figures.sh` |
-| Hold cells | at most half of 3,845 | 3,845 | 3,904 after the tree stage | hold stage |
-| Setup at SS | met | +4.38 ps | -2.7 ps after the swap ECO's swaps, before the routed repair | flow's extraction |
-| Routing | no violation | 0 | 0 after detailed routing | detailed router |
-| Outline, utilization | 50 to 54% | 51.5% | 53% after global routing, outline kept | flow reports |
+| Insertion delay `clk`, SS | 350 ps | 334.7 ps | 336.3 ps (run H: 379.7 ps) | `scripts/figures.sh` |
+| Skew `clk`, SS | 80 ps | 53.1 ps | 68.5 ps (run H: 97.1 ps) | `scripts/figures.sh` |
+| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 241.7 ps | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | 3,845 | 3,800 after the tree stage; run R 2,981 | hold stage |
+| Setup at SS | met | +4.38 ps | +4.6 ps on the routed trim's extraction | flow's extraction |
+| Routing | no violation | 0 | 15 markers left by the routed repair | detailed router |
+| Outline, utilization | 50 to 54% | 51.5% | 52.6%, outline kept | `scripts/figures.sh` |
 
-Open for release 1.1 (each in `runs/10_clock_gating.rst`):
+Open for release 1.1 (each in `runs/11_gated_closure.rst`):
 
-* Power is not measured: the final stage, which joins the netlist's ports
-  into the RTL's buses for sign-off, was not reached. Setup after routing
-  is 20 ps worse than release 1.0's, more than the swap ECO's Vt swaps mend.
-* Insertion delay and skew at SS miss on gated sinks. The tree stage's
-  estimate (358.6 ps) read 21 ps under the routed extraction, so the gate
-  copies' place in the tree needs another pass.
-* Hold cells are not halved. `scripts/hold_cells.tcl` found the causes:
-  SRAM pin paths mended by the port sessions, whose SRAM filter matched
-  nothing (fixed in `90bd46a`, after run H), `m_axi_rdata` inputs, `clk_ctl`
-  leaves arriving 45 to 50 ps before `clk`, and scan hops across gate copies.
-* The don't-use list is unchanged: a routed trial without the `xp`, `x1p`
-  and RVT entries had not finished.
-* Not redone: the kit-update ECO, its sign-off, the hand-off views,
-  `doc/integration.rst`, `make signoff` of record and `signoff run
-  --release`.
+* Power is not measured on a valid gated design.
+* Hold cells are not halved. SRAM gates now hang one stage above the
+  branches (2,981 hold cells at run R's tree stage against 3,845), and the
+  margins were checked against the routed extraction and kept.
+* Run I's routed repair left 15 router markers around a rerouted `scan_en`
+  branch, and the retry of `616ceb4` did not clear them on run I's
+  database.
+* The don't-use list stays, each entry with a reason from a run
+  (specification, section 8): with the small drives and RVT cells, trial L
+  needed a new outline and missed setup by 80.8 ps on global routes.
+* The dirty filter arrays' halos reach 0.68 um (north) and 0.17 um (east)
+  outside the core on the present outline.
+* Not redone on a gated database: the kit-update ECO's sign-off, the
+  hand-off views, `make signoff` of record and `signoff run --release`.
 
 ## Release 1.0: signed off
 
