@@ -191,8 +191,64 @@ no overflow, and setup missed by 80.8 ps at SS after the stage's repair
 found that the north halo of the dirty filter arrays lies 0.68 um outside
 the core, and the east halo of ``u_dirty1`` 0.17 um, on the present outline.
 
+Run R
+=====
+
+Run R is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at ``616ceb4`` in
+a new worktree with an empty build folder, the run meant to sign release 1.1
+off. Its placement is run I's, and its tree is that of trial H2.
+
+==========================  =========  =========  ==========  ==========  ===========================
+Stage (run R)               WNS (ps)   TNS (ps)   Hold (ps)   Area (um2)  Note
+==========================  =========  =========  ==========  ==========  ===========================
+Placement                   -1.8       -12                    25,920      50% of the core
+Clock tree                  +15.2      0          +8.5 (FF)   26,329      795 copies, 2,981 hold cells
+Global route                -8.9       -57                    27,076      no overflow, 53%
+Detailed route                                                            0 violations
+Routed extraction           -32.0      -387
+Swap ECO                    +1.5       0                                  50 swaps
+Routed repair                                                             nothing to mend, 0 markers
+Routed trim                 +1.5       0                                  5 swaps
+==========================  =========  =========  ==========  ==========  ===========================
+
+The figures script on run R's final database:
+
+================================  ==========  ==========  ==========  ========
+Figure                            SS          TT          FF          Target
+================================  ==========  ==========  ==========  ========
+``clk`` insertion delay, max      344.2 ps    283.9 ps                350 ps
+``clk`` skew                      **80.2 ps** 73.0 ps                 80 ps
+``clk_ctl`` sinks                 206                                 206
+``clk_ctl`` insertion delay, max  240.9 ps                            420 ps
+Utilization                       52.5%                               50-54%
+================================  ==========  ==========  ==========  ========
+
+Skew at SS misses by 0.2 ps. Its earliest sink is the stage SRAM's clock pin
+(``u_stage.u_macro/clk``, 264.0 ps), which the SRAM gates' feed one stage
+above the branches brought forward, and its latest a gated AXI read skid
+register (``u_axi_manager.r_skid[47]_reg``, 344.2 ps). The free sinks
+spread from 278.3 to 340.3 ps. The hold cells
+that the earlier SRAM clock saved and the skew that it cost have to be
+weighed in the next pass. The specification counts SRAM clock pins in the
+skew, so the miss stands.
+
+On run R's routed extraction at TT, the clock pins of 29 gate copies and
+SRAM gates on branch nets had 58.8 to 92.1 ps of slew, while every register
+clock pin stayed at or under 40.9 ps. The routed repair looks at register
+clock pins alone.
+
+At landing, run R's frozen sign-off had passed 23 checks and failed none
+(slack 36 of 36, electrical, routing, drc, lvs, equiv, gatesim 24 of 24,
+power, ir and others) and was in its last timing session, and its kit-update
+ECO was in routing. Its power session's instance table (TT, workload)
+sums to 27.3 mW, against 61.5 mW for release 1.0's, before the 30 mW of
+declared macro power. That sum is read from the table and is not the
+sign-off's figure.
+
 Not run
 =======
 
 Run H's ECO done again was stopped in its routed repair, and run I's sign-off
-in its gate-level simulations, so neither gave a power figure.
+in its gate-level simulations, so neither gave a power figure. Run R's
+sign-off verdicts, its kit-update ECO, the ECO's sign-off and hand-off views,
+and ``signoff run --release`` had not finished at landing.

@@ -26,7 +26,20 @@ function holds on the locked bench of release 1.0: 15 of 15 runs, coverage
 cycle (commit `81862ee` on, `make function`).
 
 **Release 1.1 is not signed off, and nothing of it is released.**
-RUN_R_STATUS
+Run R (`runs/11_gated_closure.rst`) is `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at `616ceb4` in a new worktree with an empty build
+folder, the run meant to sign release 1.1 off. It built the frozen design to
+GDS with 0 routing violations and setup met at SS on the flow's extraction
+(+1.5 ps), and its routed repair found nothing to mend. At landing its frozen
+sign-off was still running, with 23 checks passed, 3 not applicable and none failed (among
+them slack 36 of 36, electrical, routing, drc, lvs, equiv, gatesim 24 of
+24, power and ir), and its kit-update ECO was in routing. The power
+session's instance table sums to 27.3 mW at TT, against 61.5 mW for
+release 1.0's instances, before the 30 mW of declared macro power is
+added; the verdict on the 76.0 mW goal comes with the sign-off's report,
+which was not written at landing. The figures script failed on one item:
+`clk` skew at SS is 80.2 ps against 80 ps, its earliest sink the stage SRAM's
+clock pin, which the SRAM gates' earlier feed brought forward.
 
 Run I (`runs/11_gated_closure.rst`) is `make signoff THREADS=10` at
 `1ec833b`, whose routed-repair scripts were those of `c8d0d86`. It was the
@@ -37,24 +50,28 @@ stage cannot make it and stops if any sink changes clocks. Run I's sign-off
 was stopped in its gate-level simulations, so no power figure of release 1.1
 exists yet, and `signoff/pending` lists power for both configurations.
 
-| Target | Specification | Release 1.0, run G | Release 1.1, run I (`1ec833b`) | Source |
-|---|---|---|---|---|
-| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured (plan: about 31.5 mW less, an estimate) | `signoff` power |
-| Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells after the tree | `make activity`, tree stage |
-| Insertion delay `clk`, SS | 350 ps | 334.7 ps | 336.3 ps (run H: 379.7 ps) | `scripts/figures.sh` |
-| Skew `clk`, SS | 80 ps | 53.1 ps | 68.5 ps (run H: 97.1 ps) | `scripts/figures.sh` |
-| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 241.7 ps | `scripts/figures.sh` |
-| Hold cells | at most half of 3,845 | 3,845 | 3,800 after the tree stage; run R 2,981 | hold stage |
-| Setup at SS | met | +4.38 ps | +4.6 ps on the routed trim's extraction | flow's extraction |
-| Routing | no violation | 0 | 15 markers left by the routed repair | detailed router |
-| Outline, utilization | 50 to 54% | 51.5% | 52.6%, outline kept | `scripts/figures.sh` |
+| Target | Specification | Release 1.0, run G | Run I (`1ec833b`), not valid | Run R (`616ceb4`), at landing | Source |
+|---|---|---|---|---|---|
+| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured | sign-off not finished | `signoff` power |
+| Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells | 38 in the RTL, 804 cells | tree stage |
+| Insertion delay `clk`, SS | 350 ps | 334.7 ps | 336.3 ps | 344.2 ps | `scripts/figures.sh` |
+| Skew `clk`, SS | 80 ps | 53.1 ps | 68.5 ps | **80.2 ps** | `scripts/figures.sh` |
+| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 241.7 ps | 240.9 ps | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | 3,845 | 3,800 | **2,981** | tree stage |
+| Setup at SS | met | +4.38 ps | +4.6 ps | +1.5 ps (flow), slack passed | flow, `signoff` slack |
+| Routing | no violation | 0 | 15 markers | 0 | router, `signoff` routing |
+| Outline, utilization | 50 to 54% | 51.5% | 52.6% | 52.5%, outline kept | `scripts/figures.sh` |
 
 Open for release 1.1 (each in `runs/11_gated_closure.rst`):
 
-* Power is not measured on a valid gated design.
-* Hold cells are not halved. SRAM gates now hang one stage above the
-  branches (2,981 hold cells at run R's tree stage against 3,845), and the
-  margins were checked against the routed extraction and kept.
+* No sign-off verdict or power figure of release 1.1 exists yet.
+* `clk` skew at SS misses by 0.2 ps in run R, set by the SRAM clock that
+  hangs a stage early to save hold cells.
+* Hold cells are not halved: 2,981 in run R against 3,845. The margins were
+  checked against the routed extraction and kept.
+* In run R the clock pins of 29 gate copies and SRAM gates had 58.8 to
+  92.1 ps of slew at TT on the flow's extraction, while register clock pins
+  stayed under 41 ps; the routed repair looks at register clock pins alone.
 * Run I's routed repair left 15 router markers around a rerouted `scan_en`
   branch, and the retry of `616ceb4` did not clear them on run I's
   database.
@@ -63,8 +80,8 @@ Open for release 1.1 (each in `runs/11_gated_closure.rst`):
   needed a new outline and missed setup by 80.8 ps on global routes.
 * The dirty filter arrays' halos reach 0.68 um (north) and 0.17 um (east)
   outside the core on the present outline.
-* Not redone on a gated database: the kit-update ECO's sign-off, the
-  hand-off views, `make signoff` of record and `signoff run --release`.
+* Not finished on a gated database: the kit-update ECO and its sign-off,
+  the hand-off views of the ECO, and `signoff run --release`.
 
 ## Release 1.0: signed off
 
@@ -165,9 +182,8 @@ signoff/dedup_engine.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with `flow/ci_check.tcl` and
 `scripts/check_floorplan.tcl`, `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed in 40 minutes on 3 threads at commit `31b35f4`, on a
-fresh worktree beside two flow runs; later commits change no file that it
-runs but `flow/hold_ports.tcl`, which it does not reach.
+HOME unset passed in 25 minutes at commit `b51e510`, on a fresh worktree
+beside run R; later commits change only documents.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
