@@ -237,18 +237,25 @@ SRAM gates on branch nets had 58.8 to 92.1 ps of slew, while every register
 clock pin stayed at or under 40.9 ps. The routed repair looks at register
 clock pins alone.
 
-At landing, run R's frozen sign-off had passed 23 checks and failed none
-(slack 36 of 36, electrical, routing, drc, lvs, equiv, gatesim 24 of 24,
-power, ir and others) and was in its last timing session, and its kit-update
-ECO was in routing. Its power session's instance table (TT, workload)
-sums to 27.3 mW, against 61.5 mW for release 1.0's, before the 30 mW of
-declared macro power. That sum is read from the table and is not the
-sign-off's figure.
+Run R's frozen sign-off ended in SIGNOFF FAIL with 27 checks passed (slack 36
+of 36, clocks 16 of 16, electrical, routing, drc, lvs, equiv, gatesim 24 of
+24, power, ir and others) and ``goals`` failed on one item, the pending row
+of power:
+
+::
+
+    fail pending/power_mw: nothing fails under the pending row dedup_engine:goals:power_mw: remove the row
+    figures: ... power_mw=57.29 ... setup_slack_ns=0.001468
+    SIGNOFF FAIL dedup_engine (not signed off): 27 passed; failed: goals
+
+Power on the sustained workload is 57.29 mW against at most 76.0 mW
+(release 1.0: 90.26 mW). The row was removed after the run; no sign-off has
+run without it.
 
 Not run
 =======
 
 Run H's ECO done again was stopped in its routed repair, and run I's sign-off
 in its gate-level simulations, so neither gave a power figure. Run R's
-sign-off verdicts, its kit-update ECO, the ECO's sign-off and hand-off views,
-and ``signoff run --release`` had not finished at landing.
+kit-update ECO, the ECO's sign-off and hand-off views, and ``signoff run
+--release`` had not finished at landing.

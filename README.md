@@ -30,16 +30,18 @@ Run R (`runs/11_gated_closure.rst`) is `make signoff THREADS=12
 SIGNOFF_FLAGS=--record` at `616ceb4` in a new worktree with an empty build
 folder, the run meant to sign release 1.1 off. It built the frozen design to
 GDS with 0 routing violations and setup met at SS on the flow's extraction
-(+1.5 ps), and its routed repair found nothing to mend. At landing its frozen
-sign-off was still running, with 23 checks passed, 3 not applicable and none failed (among
-them slack 36 of 36, electrical, routing, drc, lvs, equiv, gatesim 24 of
-24, power and ir), and its kit-update ECO was in routing. The power
-session's instance table sums to 27.3 mW at TT, against 61.5 mW for
-release 1.0's instances, before the 30 mW of declared macro power is
-added; the verdict on the 76.0 mW goal comes with the sign-off's report,
-which was not written at landing. The figures script failed on one item:
-`clk` skew at SS is 80.2 ps against 80 ps, its earliest sink the stage SRAM's
-clock pin, which the SRAM gates' earlier feed brought forward.
+(+1.5 ps), and its routed repair found nothing to mend. Its frozen sign-off
+ended in **SIGNOFF FAIL** with 27 checks passed and one failed, `goals`, and
+the only failing item was the pending row for power itself: sign-off
+measured **57.29 mW** against at most 76.0 mW (release 1.0: 90.26 mW) and
+asks for the row to go (`nothing fails under the pending row
+dedup_engine:goals:power_mw: remove the row`). The row is removed since, but
+no sign-off has run without it, so the frozen design is not signed off.
+`runs/signoff.csv` holds run R's frozen figures beside release 1.0's ECO
+figures. The figures script failed on one item: `clk` skew at SS is 80.2 ps
+against 80 ps, its earliest sink the stage SRAM's clock pin, which the SRAM
+gates' earlier feed brought forward. At landing the kit-update ECO was in
+routing, so neither the ECO's sign-off nor `signoff run --release` exists.
 
 Run I (`runs/11_gated_closure.rst`) is `make signoff THREADS=10` at
 `1ec833b`, whose routed-repair scripts were those of `c8d0d86`. It was the
@@ -52,7 +54,7 @@ exists yet, and `signoff/pending` lists power for both configurations.
 
 | Target | Specification | Release 1.0, run G | Run I (`1ec833b`), not valid | Run R (`616ceb4`), at landing | Source |
 |---|---|---|---|---|---|
-| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured | sign-off not finished | `signoff` power |
+| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured | **57.29 mW** (sign-off's figure, verdict FAIL on the stale pending row) | `signoff` power |
 | Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells | 38 in the RTL, 804 cells | tree stage |
 | Insertion delay `clk`, SS | 350 ps | 334.7 ps | 336.3 ps | 344.2 ps | `scripts/figures.sh` |
 | Skew `clk`, SS | 80 ps | 53.1 ps | 68.5 ps | **80.2 ps** | `scripts/figures.sh` |
@@ -64,7 +66,8 @@ exists yet, and `signoff/pending` lists power for both configurations.
 
 Open for release 1.1 (each in `runs/11_gated_closure.rst`):
 
-* No sign-off verdict or power figure of release 1.1 exists yet.
+* No SIGNOFF PASS of release 1.1 exists yet: run R's frozen sign-off failed
+  only on the stale power row, and the ECO was not signed off.
 * `clk` skew at SS misses by 0.2 ps in run R, set by the SRAM clock that
   hangs a stage early to save hold cells.
 * Hold cells are not halved: 2,981 in run R against 3,845. The margins were
