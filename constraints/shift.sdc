@@ -2,8 +2,9 @@
 # shift.sdc    Sign-off constraints, scan shift at 100 MHz
 # ----------------------------------------------------------------------------
 
-# Scan enable held high, so every flop shifts on the core clock
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops' SE pins and to
+# the clock gates' test enables are timed at the shift period, within the
+# 2.0 ns port budget below. Each flop's D and SI paths are both timed.
 
 # ============================================================================
 # Clocks

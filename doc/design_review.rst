@@ -76,7 +76,7 @@ are its faults.
    * - DR-11
      - The flow held ``scan_en`` at 1, so OpenSTA passed no edge through the clock gate and the control registers went untimed in shift.
      - medium
-     - The flow's constraints leave ``scan_en`` free. Only the sign-off mode files hold it.
+     - The flow's constraints leave ``scan_en`` free. Only the ``func`` sign-off mode holds it, at 0; the ``shift`` mode leaves it free and times its paths.
      - sign-off timing, hold in ``shift`` at FF
    * - DR-12
      - The budget used 80 ps of flop overhead where the scan flop needs 107 ps, and the cell table added up to 33,800, not 50,000.

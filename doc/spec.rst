@@ -723,10 +723,14 @@ where a chain moves on to its next leaf. Chain lengths differ by at most one
 flop. A chain's tail is joined to its ``scan_out`` port at the first net on
 the way back from the port that feeds nothing else, so that no buffer that
 also serves the function moves to the new tail flop. Chains invert through the kit's scan flop,
-which has only QN. The ``shift`` mode holds ``scan_en`` at 1. The flow's own
-constraints leave ``scan_en`` free, so that repair sees the hold paths of
-both modes through the clock gate. Setup paths from ``scan_en`` are left out
-of repair, since only the ``shift`` mode at 100 MHz times them.
+which has only QN. The ``shift`` mode leaves ``scan_en`` free, so that its
+paths to the scan flops' SE pins and the clock gates' test enables are timed
+for setup and hold at 100 MHz, within the 2.0 ns port budget; the ``func``
+mode holds it at 0. The flow's own constraints leave ``scan_en`` free, so
+that repair sees the hold paths of both modes through the clock gate. Setup
+paths from ``scan_en`` are left out of repair at the functional period, since
+``scan_en`` does not switch in the ``func`` mode and the ``shift`` mode times
+them at 100 MHz.
 
 The chains are flushed in simulation on the netlist of the final database.
 After 12 cycles of joint reset with ``scan_en`` low and 4 more cycles,

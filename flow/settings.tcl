@@ -186,10 +186,11 @@ set clock_slew_margin_ps 1.5
 # ============================================================================
 # Repair scope
 # ============================================================================
-# scan_en switches only in scan shift at 100 MHz, which sign-off times in a
-# mode of its own. The flow keeps its hold paths and leaves out its setup
-# paths at the functional period, which would otherwise take every repair
-# pass at the 17,700 scan-enable pins.
+# scan_en is held low in the functional mode and switches only around scan
+# shift at 100 MHz. Sign-off's shift mode leaves it free and times its setup
+# and hold there, at the 10 ns period. The flow keeps its hold paths and
+# leaves out its setup paths at the functional period, which would otherwise
+# take every repair pass at the 17,700 scan-enable pins.
 proc relax_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -189,7 +189,9 @@ module control_regs #(
       end_scan_req <= 1'b0;
     end else begin
       start_req    <= control_write & w_data_low_q[0];
-      end_scan_req <= control_write & w_data_low_q[1];
+      // A write with START set takes START only (specification, section
+      // 2.2), also where the engine is busy and ignores the START
+      end_scan_req <= control_write & w_data_low_q[1] & ~w_data_low_q[0];
     end
   end
 
