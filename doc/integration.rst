@@ -156,9 +156,9 @@ port only at ``clk`` edges that end a cycle with ``ctl_phase`` high
 (*dedup_engine: Ports and Registers*, section 1.6). Paths between such a
 manager and the ``s_axil_`` pins are therefore two ``clk`` cycles long, and
 the top level must time them so. ``ctl_phase`` is low throughout a joint
-reset, keeps toggling through a control reset alone, and starts toggling in
-the first cycle after a reset ends (*dedup_engine: Batch Deduplication Sort
-Engine*, section 5.2).
+reset and keeps toggling through a control reset alone. Its first cycle high
+after a joint reset is given in *dedup_engine: Batch Deduplication Sort
+Engine*, section 5.2.
 
 3.3 Clock gating
 ----------------

@@ -161,7 +161,8 @@ Port                Dir    Bits   Function
 
 The subordinate handles one write and one read at a time. AW and W may arrive
 in either order or together, and the write takes effect once both are held and
-no B response is pending. A read is answered one control cycle after AR.
+no B response is pending. RVALID rises at the control edge after the AR
+transfer, and the read returns the register's value at that edge.
 Address bits 1:0 are ignored, and offsets 0x048 to 0xFFC are unmapped.
 CONTROL acts only when WSTRB bit 0 is set.
 
@@ -200,9 +201,12 @@ Offset      Name         Access  Contents
 The phase codes are those of the specification's phase table: 0 idle,
 1 clear, 2 formation, 3 merge pass, 4 last pass, 5 verify, 6 done. busy is
 high in phases 1 to 5. write_error is set by a B response other than OKAY and
-read_error by an R response other than OKAY in a formation or merge phase.
-Both are cleared at START. The counters are cleared at START and count
-to 2^25 - 1. Settings written while an epoch runs take effect at the next
+read_error by an R response other than OKAY on a run read (phases 3 and 4).
+An error response on a run write or a run read only sets its flag, and the
+epoch goes on with the data as returned. Both flags are cleared at START. The counters are cleared at START and count
+to 2^25 - 1. Counters follow their events within 8 ``clk`` cycles, and the
+phase code follows the end conditions of the phase table within 100 ``clk``
+cycles. The exact delay is free. Settings written while an epoch runs take effect at the next
 START, because the core copies them then. Reset values are 0 for every
 register, except ID.
 
@@ -226,9 +230,10 @@ Leaf bank                  An R beat written to the ring takes all four banks fo
 Staging SRAM               The stage read that drains the oldest beat to W wins over a write of a new
                            beat, and the tree pauses for that cycle.
 R channel                  Run reads are always accepted, because ring space is reserved when the
-                           AR is issued. Verify reads are accepted at one beat per two cycles.
+                           AR is issued. Verify reads are accepted at one beat per two cycles on
+                           average over a burst, with up to two beats back to back.
 AR channel                 Run reads and verify reads never overlap in time, and verify has priority.
-Register file              A read returns the value at the control edge of the read. A status value
+Register file              A read returns the value at the edge at which its RVALID rises. A status value
                            that changes at the same edge reads either old or new, and the order is
                            free. A write and a read in the same cycle are independent, the read
                            sees the old value.

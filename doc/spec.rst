@@ -112,7 +112,10 @@ read fills one line. A way may request a burst only when it has a run left and
 at least 4 free lines. The lines of a burst are reserved when it is requested
 and become free again as the way's head queue reads them out of the banks. Run reads are granted round
 robin. After a read for way w, the next read goes to the first way in the
-order w + 1, ..., 7, 0, ..., w that may request a burst. Each pass starts the
+order w + 1, ..., 7, 0, ..., w that may request a burst when the choice is
+made. A read is chosen no earlier than the cycle after the AR transfer of the
+fifth read before it, so up to five chosen reads wait in order while ARREADY
+is low. Each pass starts the
 order at way 0 with all rings free, so the first reads of a pass are for ways
 0, 1, 2 and onward, one for each way with a run, before any way reads a second
 time.
@@ -154,7 +157,9 @@ verify line buffer, then the same half of the other page, and compares each
 half 0 matched and no error response came back. Every beat of an issued
 burst is received. The reads of the first and the other page of one half are
 issued back to back under one ID, so the other page's half is read even when
-the first page's half returned an error. The pair is then settled as follows.
+the first page's half returned an error. An error response on a candidate list
+beat settles each pair of the beat as a read error, and their pages are not
+read. The pair is then settled by the first of the following that applies.
 
 * A read error, when any beat read for the pair had RRESP other than OKAY.
   The pair is counted in READ_ERRORS and no command leaves, because data
@@ -410,13 +415,13 @@ completes a transfer at an edge where the logic behind it is in reset.
 
 The following table gives the effect of each reset and its minimum length.
 
-================  ============  ==============================================  ===============================================
+================  ============  ==============================================  ===========================================================================================
 Reset             Minimum low   Core domain                                     Control domain
-================  ============  ==============================================  ===============================================
+================  ============  ==============================================  ===========================================================================================
 ``rst_n`` alone   4 clk cycles  resets, the epoch is abandoned, phase idle      keeps its registers, answers accesses
-``ctl_rst_n``     8 clk cycles  runs on, the epoch continues on its own copies  resets, registers return to their defaults
+``ctl_rst_n``     8 clk cycles  runs on, the epoch continues on its own copies  resets, the read-write registers return to 0, STATUS and the counters keep showing the core
 Both              8 clk cycles  resets                                          resets, gate held open
-================  ============  ==============================================  ===============================================
+================  ============  ==============================================  ===========================================================================================
 
 The lengths cover two synchronizer stages, up to two core cycles to the next
 control edge and one control cycle for the control registers to take the
@@ -426,8 +431,9 @@ During a core reset ``rec_ready``, ``wrn_ready``, ``mc_valid`` and every
 ``m_axi_`` valid and ready are low. The memory controller's side of the AXI4
 link must be reset with the core, as AXI4 requires of a shared ARESETn.
 Status registers then read the core's reset values (phase idle, counters 0).
-A START request that is still held when the core reset ends is taken, and one
-that ended during the reset is lost.
+A START is taken when the later of its AW and W transfers, with no B response
+pending, comes at or after the second ``clk`` edge before the first edge that
+samples ``rst_n`` high, and lost when it comes earlier.
 
 A control reset alone holds every ``s_axil_`` ready and valid low and returns
 the register file to its defaults. The epoch in flight is not disturbed,
@@ -435,13 +441,15 @@ because the core copied every base address and setting into its own
 registers at START and uses only those copies. The divider, the gate and
 ``ctl_phase`` keep toggling, so an outside manager aligned to ``ctl_phase``
 stays aligned through the reset. The manager must be reset with the control
-domain.
+domain. A CONTROL write whose B response has transferred before ``ctl_rst_n``
+falls has taken effect. One still without its B response may be lost.
 
 A joint reset initializes the divider: ``phase`` is held low and the gate is
 held open, so the control registers see every core edge and reset within a
 few cycles even before any control edge has occurred. ``ctl_phase`` is low
-throughout. The divider starts toggling in the first cycle after either reset
-ends, and its first control edge follows that cycle's end.
+throughout. After a joint reset, ``ctl_phase`` is first high in the cycle
+that ends on the third ``clk`` edge after the first edge that samples either
+reset released, and that edge is the first control clock edge.
 
 6. Floorplan
 ============
