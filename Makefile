@@ -185,6 +185,7 @@ picture: $(FINAL)
 ci-flow: $(GLOBAL)
 	$(OPENROAD) flow/ci_check.tcl > build/place/ci_check.log 2>&1 || { tail -3 build/place/ci_check.log; exit 1; }
 	CHECK_DB=$(GLOBAL) CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_global.log 2>&1 || { tail -3 build/place/check_global.log; exit 1; }
+	CHECK_DB=$(GLOBAL) $(OPENROAD) scripts/check_scan_enable.tcl > build/place/check_scan_enable.log 2>&1 || { tail -3 build/place/check_scan_enable.log; exit 1; }
 
 check-floorplan: $(PLACED)
 	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1 || { tail -3 build/place/check_floorplan.log; exit 1; }
@@ -213,18 +214,18 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 KIT_ECO_JOBS  ?= 4
-SIGNOFF_STEPS := signoff-run scan-shift reset-check figures \
+SIGNOFF_STEPS := signoff-run scan-shift reset-check figures scan-enable \
                  signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all handoff
 
 .PHONY: signoff signoff-steps signoff-frozen signoff-eco signoff-run signoff-eco-run record \
-        reset-check scan-shift scan-shift-eco figures figures-eco kit-eco-reports-all
+        reset-check scan-shift scan-shift-eco figures figures-eco kit-eco-reports-all scan-enable
 signoff: gds
 	@if $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_STEPS); then \
 	  echo "make signoff: every step passed"; else echo "make signoff: a step failed"; exit 1; fi
 
 # The frozen design's steps alone, and the ECO's
 signoff-frozen: gds
-	$(MAKE) --no-print-directory -k signoff-run scan-shift reset-check figures
+	$(MAKE) --no-print-directory -k signoff-run scan-shift reset-check figures scan-enable
 signoff-eco: $(KIT_ECO_GDS)
 	$(MAKE) --no-print-directory -k signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all
 
@@ -257,6 +258,15 @@ scan-shift-eco: $(KIT_ECO_FINAL)
 # the updated kit's views and extraction
 figures: $(FINAL)
 	FIGURES_SPEF=build/final/$(DESIGN).spef scripts/figures.sh $(FINAL)
+
+# Setup at SS and hold at FF from scan_en in shift mode, on the final layout
+scan-enable: $(FINAL)
+	@mkdir -p build/scan_enable
+	@failed=0; for corner in SS FF; do \
+	  CHECK_DB=$(FINAL) CHECK_SPEF=build/final/$(DESIGN).spef CHECK_CORNER=$$corner \
+	    $(OPENROAD) scripts/check_scan_enable.tcl > build/scan_enable/$$corner.log 2>&1 || failed=1; \
+	  grep '^check: ' build/scan_enable/$$corner.log | sed "s/^/$$corner /"; \
+	done; exit $$failed
 
 figures-eco: $(KIT_ECO_FINAL)
 	FIGURES_DIR=build/figures_eco FIGURES_KIT=build/kit/lib FIGURES_SPEF=$(KIT_ECO)/final/$(DESIGN).spef \
