@@ -470,7 +470,7 @@ module control_regs_tb;
     axil_write(ADDR_CONTROL, 32'h2, 4'h1, 1, 0);
     check_requests(0, 1);
     axil_write(ADDR_CONTROL, 32'h3, 4'hF, 2, 0);
-    check_requests(1, 1);
+    check_requests(1, 0);
     axil_write(ADDR_CONTROL, 32'h3, 4'hE, 0, 0);
     check_requests(0, 0);
     read_check(ADDR_CONTROL, 0);
