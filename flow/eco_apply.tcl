@@ -17,7 +17,8 @@ if {[llength $unrouted] > 0} {
 # Swaps
 # ============================================================================
 set swaps 0
-foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt build/eco/hold_shift_swaps.txt} {
+foreach path {build/eco/vt_swaps.txt build/eco/clock_swaps.txt build/eco/hold_swaps.txt build/eco/hold_shift_swaps.txt
+               build/eco/hold_reverts.txt} {
   incr swaps [apply_twin_swaps $path eco]
 }
 
