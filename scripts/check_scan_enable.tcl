@@ -28,15 +28,19 @@ foreach file [concat [list $database $sdc] $spef] {
 
 read_db $database
 source flow/load.tcl
-read_sdc $sdc
+read_liberty [string map [list _SS_ _${timing_corner}_] $hold_eco_lib]
 
-# Parasitics: sign-off's extraction of a routed database, with the clock
-# tree propagated, or placement estimates with ideal clocks before the tree
+# A routed database gets its extracted parasitics ahead of the constraints,
+# whose port delays then count from the register nearest the mean clock
+# arrival; before the tree they count from the ideal clock edge
 if {$spef ne ""} {
   read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   set parasitics "parasitics of $spef"
 } else {
+  read_sdc $sdc
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
   set parasitics "placement estimates, ideal clocks"
