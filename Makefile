@@ -98,6 +98,19 @@ build/final/gds.sha256: $(FINAL) scripts/stream_gds.py FORCE
 # ============================================================================
 # Stages
 # ============================================================================
+# Routing of touched nets by command $(1), in up to four sessions: a session
+# whose router stops on DRT-1231 lists the pin's net in $(2)_access.txt, and
+# the next one starts again from the stage's input without that net's wires
+define route_sessions
+	@rm -f $(2)_access.txt
+	@for attempt in 1 2 3 4; do \
+	  log=$(dir $(2))route_session_$$attempt.log; \
+	  echo "$(1) > $$log"; \
+	  if $(1) > $$log 2>&1; then exit 0; fi; \
+	  if [ $$attempt -eq 4 ] || ! grep -q "to be routed again in a new session" $$log; then tail -3 $$log; exit 1; fi; \
+	done
+endef
+
 $(NETLIST): build/synth/inputs.sha256
 	$(YOSYS) -c flow/synth.tcl -q -l build/synth/synth.log
 
@@ -146,7 +159,7 @@ $(ECO_ROUTE): build/eco_route/inputs.sha256
 	  $(OPENROAD) flow/extract.tcl > build/eco_route/extract.log 2>&1 || { tail -3 build/eco_route/extract.log; exit 1; }
 	$(OPENROAD) flow/eco_leaf.tcl > build/eco_route/eco_leaf.log 2>&1 || { tail -3 build/eco_route/eco_leaf.log; exit 1; }
 	$(OPENROAD) flow/eco_delay.tcl > build/eco_route/eco_delay.log 2>&1 || { tail -3 build/eco_route/eco_delay.log; exit 1; }
-	$(OPENROAD) flow/eco_route.tcl > build/eco_route/eco_route.log 2>&1 || { tail -3 build/eco_route/eco_route.log; exit 1; }
+	$(call route_sessions,$(OPENROAD) flow/eco_route.tcl,build/eco_route/drc)
 
 $(ECO_TRIM): build/eco_route/trim.sha256
 	EXTRACT_DB=$(ECO_ROUTE) EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules EXTRACT_SPEF=build/eco_route/trim.spef \

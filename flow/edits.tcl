@@ -411,6 +411,24 @@ proc resize_slow_leaves {ladders target rounds} {
 # without wires.
 proc route_open_nets {drc_report} {
   set block [ord::get_db_block]
+
+  # Nets whose pins an earlier session's router found without access point
+  set access_list [file rootname $drc_report]_access.txt
+  if {[file exists $access_list]} {
+    set list [open $access_list]
+    foreach name [split [string trim [read $list]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$::edit_tag: $access_list names no net $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$::edit_tag: $name loses its wires ahead of routing, after DRT-1231 in a session before"
+    }
+    close $list
+  }
+
   set unrouted [unrouted_nets]
   foreach name $unrouted {
     if {[llength [[$block findNet $name] getGuides]] == 0} {
@@ -456,8 +474,11 @@ proc route_open_nets {drc_report} {
 }
 
 # The router can stop with DRT-1231 on a pin of a net that no edit touched
-# (run H: a scan flop's SE pin beside no new cell). That net loses its
-# wires too, and the router runs again.
+# (run H: a scan flop's SE pin beside no new cell). By then it has written
+# part of its first iteration into the database, and a second run in the
+# same session kept those wires and their markers (run S: 175 left). So the
+# pin's net goes on the access list and the session stops; the next session
+# starts again from the database before routing, without that net's wires.
 proc route_with_retries {drc_report} {
   set block [ord::get_db_block]
   set router_log [file rootname $drc_report]_router.log
@@ -466,29 +487,27 @@ proc route_with_retries {drc_report} {
     -droute_end_iter $::route_iterations \
     -save_guide_updates \
     -verbose 1]
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {tee -file $router_log $command} message]} {
-      return
-    }
-    set log [open $router_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
-      error "$::edit_tag: detailed routing failed: $message"
-    }
-    foreach {line pin_name} $pins {
-      set inst [$block findInst [file dirname $pin_name]]
-      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        error "$::edit_tag: no net on $pin_name"
-      }
-      set net [$pin getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "$::edit_tag: [$net getName] at $pin_name loses its wires after DRT-1231"
-    }
+  if {![catch {tee -file $router_log $command} message]} {
+    return
   }
+  set log [open $router_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error "$::edit_tag: detailed routing failed: $message"
+  }
+  set list [open [file rootname $drc_report]_access.txt a]
+  foreach {line pin_name} $pins {
+    set inst [$block findInst [file dirname $pin_name]]
+    set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      close $list
+      error "$::edit_tag: no net on $pin_name"
+    }
+    puts $list [[$pin getNet] getName]
+  }
+  close $list
+  error "$::edit_tag: DRT-1231 at [lindex $pins 1], to be routed again in a new session"
 }
 
 # ============================================================================

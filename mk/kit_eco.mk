@@ -74,7 +74,7 @@ $(KIT_ECO)/hold/$(DESIGN).odb: $(KIT_ECO)/hold/inputs.sha256
 	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_hold.tcl > $(KIT_ECO)/hold/hold.log 2>&1 || { tail -3 $(KIT_ECO)/hold/hold.log; exit 1; }
 
 $(KIT_ECO)/route/$(DESIGN).odb: $(KIT_ECO)/route/inputs.sha256
-	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_route.tcl > $(KIT_ECO)/route/route.log 2>&1 || { tail -3 $(KIT_ECO)/route/route.log; exit 1; }
+	$(call route_sessions,$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_route.tcl,$(KIT_ECO)/route/drc)
 
 $(KIT_ECO)/trim/swaps.txt: $(KIT_ECO)/trim/inputs.sha256
 	$(KIT_ECO_ENV) $(OPENROAD) flow/kit_eco_trim.tcl > $(KIT_ECO)/trim/trim.log 2>&1 || { tail -3 $(KIT_ECO)/trim/trim.log; exit 1; }
