@@ -700,7 +700,9 @@ SS on a merge-tree head register of run H) starts the worst paths. Hold
 misses are then mended by swapping delay cells, buffers and
 scan flops to their RVT twins, which share the layout, so no wire changes;
 the swap keeps 5 ps at FF on the extraction itself, where no estimate is
-left to cover. It runs once on the flow's constraints and once on the
+left to cover. A hold swap that leaves a setup path below 0 ps at SS is
+undone, and its hold path is left to the delay cells of the routed repair.
+It runs once on the flow's constraints and once on the
 ``shift`` mode's sign-off constraints, since the flow's constraints time the
 control registers on the divided clock and never show the output hold of
 ``shift``, where ``clk_ctl`` runs undivided.
@@ -716,7 +718,9 @@ a gate copy, ``ICGx8DC``, and both of its nets lose their wires. At FF, paths un
 get delay cells. Each new or changed cell is legalized, its nets get
 incremental global routes, and the detailed router routes them. Where the
 router stops on a pin without an access point (DRT-1231), that pin's net
-loses its wires and the router runs again. Where it leaves markers, the
+goes on a list and a new session routes again from the repair's database,
+with the listed nets' wires taken off first, since the stopped router has
+already written part of its wires. Where it leaves markers, the
 nets of the markers are routed again, twice at most. Setup at
 SS is then judged on a new extraction and kept 3 ps clear by SLVT twins,
 which the final stage applies without touching a wire.
