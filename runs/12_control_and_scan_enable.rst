@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------------
+.. 12_control_and_scan_enable.rst    Runs S and T, CONTROL decode and scan_en
+.. ----------------------------------------------------------------------------
+
+==============================================================
+Run 12: CONTROL Decode and Scan-Enable Timing (Runs S and T)
+==============================================================
+
+Two defects of the design as laid out in run R were mended together and
+laid out once more: a CONTROL write with START and END_SCAN set ended
+formation, and no sign-off mode timed ``scan_en``. Run S is the new layout
+run; its routed repair met a router fault, and run T went on from run S's
+swap ECO with that fault mended.
+
+CONTROL = 0x3 in formation
+==========================
+
+The control registers passed END_SCAN to the core from bit 1 of every
+CONTROL write, whatever bit 0 held, and the epoch sequencer takes END_SCAN in
+formation, where it ignores the START of the same write. Formation then
+ended about four cycles after the write. The specification (section 2.2)
+asks that a write with both bits take START only, which in formation means
+that it changes nothing. END_SCAN is now taken only from a write without
+START (``9daa0f9``).
+
+Two benches show it. The engine bench of both bits runs the engine at 8 and
+16 ways, writes CONTROL = 0x3 after the 100th of 300 records, and checks
+that formation goes on to ``rec_last`` and that the epoch holds all 300
+records. The control register bench expected END_SCAN beside START for a
+write of 0x3, and so held the defect; it now expects START alone.
+
+=====================================  =====================================  ======================
+Bench                                  Earlier control registers              Mended
+=====================================  =====================================  ======================
+Engine, both bits (8 and 16 ways)      BENCH FAIL: formation left after 106   BENCH PASS, 300 records
+                                       records, RECORDS reads 106, 194
+                                       records missing from run buffer A
+Control registers                      BENCH FAIL: END_SCAN pulse and sample  BENCH PASS, 3,721 checks
+                                       where none is expected
+=====================================  =====================================  ======================
+
+The locked bench of release 1.0 still passes 15 of 15 runs, coverage stays
+at 99.4% of lines and 98.3% of branches by the design's own bench, and the
+same six mutants survive (90.0% and 85%).
+
+``scan_en`` in the ``shift`` mode
+=================================
+
+The ``shift`` mode held ``scan_en`` at 1 by case analysis and ``func`` holds
+it at 0. A timer starts no path at a constant port, so neither mode timed
+the scan-enable tree to the 17,703 scan flops' SE pins or to the clock
+gates' test enables. The flow's own constraints, where ``scan_en`` is free,
+cut its setup paths on the reason that the ``shift`` mode timed them, which
+was not true. The ``shift`` mode now leaves ``scan_en`` free, within its
+2.0 ns port budgets, and the reasons in the flow's settings and the
+specification (section 9) say so.
+
+The project's own check (``scripts/check_scan_enable.tcl``) asks for a setup
+and a hold check from ``scan_en`` at every scan flop's SE pin and every gate's
+test enable under the ``shift`` constraints. On run S's global placement it
+passes on 17,742 pins and fails on all of them with the earlier constraints:
+
+::
+
+    check: FAIL 17742 enable pins without a hold check, for example bank_rdata\[0\]_reg/SE
+    check: FAIL 17742 enable pins without a setup check, for example bank_rdata\[0\]_reg/SE
+    check: FAIL no hold path starts at scan_en
+    check: FAIL no setup path starts at scan_en
+
+Sign-off now times the paths. From its own endpoint list of run S's frozen
+design (``timing/MODE/CORNER/sta.tsv``):
+
+========================  ===========  ================================  =================================
+Mode and corner           Endpoints    Worst setup from ``scan_en``      Worst hold from ``scan_en``
+========================  ===========  ================================  =================================
+``shift``, SS             18,508       +5,433 ps, ``ar_word_q[3]_reg``   +66.3 ps, ``notify_ready_reg``
+``shift``, FF             18,508       +6,202 ps, ``ar_word_q[3]_reg``   +36.3 ps, ``notify_ready_reg``
+``func``, SS and FF       0            none (held at 0)                  none (held at 0)
+========================  ===========  ================================  =================================
+
+The 18,508 endpoints are the 17,703 scan flops and the 805 clock gates of
+the final database.
+
+Run S
+=====
+
+Run S is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at ``9daa0f9``
+in a new worktree with an empty build folder.
+
+==========================  =========  =========  ==========  ==========  ===========================
+Stage (run S)               WNS (ps)   TNS (ps)   Hold (ps)   Area (um2)  Note
+==========================  =========  =========  ==========  ==========  ===========================
+Placement                   -13.1      -167                   25,854      50% of the core
+Clock tree                  +16.4      0          +9.7 (FF)   26,538      796 copies, 3,274 hold cells
+Global route                -16.9      -136                   27,017      no overflow, 52%
+Detailed route                                                            0 violations
+Routed extraction           -19.2      -130
+Swap ECO                    +0.15      0                                  54 setup and 32 hold swaps
+==========================  =========  =========  ==========  ==========  ===========================
+
+The ECO's check after the hold swaps read -3.8 ps at SS and stopped the
+stage. One hold swap had made a merge-tree head flop (``head_item[351]_reg``)
+RVT, whose clock-to-output then took 165 ps. Since ``aa2a1cb`` the check
+undoes a hold swap that leaves a setup path below 0 ps, and its hold path
+goes to the routed repair's delay cells; on run S's database that undid
+this one swap and left +0.15 ps. The worktree was moved to ``aa2a1cb``,
+whose other changes touch no earlier stage, and ``make signoff`` went on
+from the swap ECO.
+
+The routed repair added 13 delay cells at FF (-16.4 ps before) and routed
+57 nets. The router stopped on DRT-1231 at a scan flop's SE pin beside no
+new cell, and the retry in the same session, without that net's wires,
+began from 175 markers that the stopped router had already written and
+ended with the same 175 (68 shorts, 84 end-of-line keep-outs, mostly M2,
+around the new cells). The marker retries did not clear them. Sign-off
+nonetheless passed run S's frozen design, with 28 checks (routing 5 of 5,
+drc 3 of 3 on 111 of 551 windows, lvs 7 of 7):
+
+::
+
+    figures: ... power_mw=57.315 period_ns=1 setup_slack_ns=0.004222
+    SIGNOFF PASS dedup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Since ``07f222f`` a session whose router stops on DRT-1231 lists the pin's
+net and ends, and a new session routes again from the repair's database
+with that net's wires taken off first (specification, section 8). Run S's
+kit-update ECO was stopped in its routing, since run T replaces its input.
+
+Run T
+=====
+
+Run T is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at ``07f222f`` in
+a new worktree whose build folder holds copies of run S's stages up to the
+detailed route and run S's swap ECO inputs; the swap ECO and every stage
+after it ran again.
+
+The routed repair's first session stopped on DRT-1231 at the same SE pin
+as in run S and listed its net (``net5335``, a ``scan_en`` branch of 32
+flops). The second session, from the repair's database without that net's
+wires, routed 58 nets in 11 minutes with 0 router violations (4 after the
+first iterations).

@@ -182,8 +182,10 @@ make ci
 
 This runs the model's tests, the unit benches, `signoff run
 signoff/dedup_engine.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with `flow/ci_check.tcl` and
-`scripts/check_floorplan.tcl`, `signoff run --early` on the global
+through global placement with `flow/ci_check.tcl`,
+`scripts/check_floorplan.tcl` and `scripts/check_scan_enable.tcl` (every
+scan flop's SE and every gate's test enable timed from `scan_en` in the
+`shift` mode), `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
 HOME unset passed in 25 minutes at commit `b51e510`, on a fresh worktree
 beside run R; later commits change only documents.
@@ -191,8 +193,9 @@ beside run R; later commits change only documents.
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
 in all, beside other runs), then runs side by side
-the frozen design's sign-off with `make scan-shift`, `make reset-check` and
-`make figures`, and the kit-update ECO (`make kit-eco`), then the ECO's
+the frozen design's sign-off with `make scan-shift`, `make reset-check`,
+`make figures` and `make scan-enable` (the same scan-enable check on the
+final layout at SS and FF), and the kit-update ECO (`make kit-eco`), then the ECO's
 sign-off of `signoff/dedup_engine_eco.toml`, its scan shift, its figures on
 the updated views, its reports and the hand-off views of both databases
 (`make handoff`). `SIGNOFF_FLAGS=--record` records both sign-offs in
