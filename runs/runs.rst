@@ -35,7 +35,11 @@ miss; row 47 is the swap ECO's own extraction after its SLVT swaps, not a
 sign-off. Runs 48 to 53 are run I at ``1ec833b``, whose routed-repair
 scripts came from ``c8d0d86``; row 53 is its routed trim on the extraction,
 and its tree put 180 ``clk`` registers behind the control gate, so it is not
-a valid design.
+a valid design. Runs 54 to 60 are run S at ``9daa0f9``, moved to ``aa2a1cb``
+after its swap ECO stopped; row 59's DRC count is the router's markers, and
+row 60 its frozen sign-off. Runs 61 and 62 are run T at ``07f222f``, which
+took run S's databases up to the detailed route and ran the swap ECO and
+everything after it again.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -92,5 +96,14 @@ a valid design.
 50  1ec833b   glob. route  -19.7     -58                     0          8               27,121       11_gated_closure
 51  1ec833b   det. route                                           0    8                            11_gated_closure
 52  1ec833b   swap ECO     +3.7      0                                  8                            11_gated_closure
-53  1ec833b   routed trim  +4.6      0                            15    8                            11_gated_closure
+53  1ec833b   routed trim  +4.6      0                             15   8                            11_gated_closure
+54  9daa0f9   placement    -13.1     -167                               8     96,581    25,854       12_control_and_scan_enable
+55  9daa0f9   clock tree   +16.4     0            +9.7                  8               26,538       12_control_and_scan_enable
+56  9daa0f9   glob. route  -16.9     -136                    0          8               27,017       12_control_and_scan_enable
+57  9daa0f9   det. route                                           0    8                            12_control_and_scan_enable
+58  aa2a1cb   swap ECO     +0.15     0                                  8                            12_control_and_scan_enable
+59  aa2a1cb   routed trim  +4.2      0            +27.4            175  8                            12_control_and_scan_enable
+60  aa2a1cb   sign-off     +4.2      0            +5.0             0    8     103,648   26,802       12_control_and_scan_enable
+61  07f222f   routed trim  +4.2      0            +27.4            0    8                            12_control_and_scan_enable
+62  07f222f   sign-off     +4.2      0            +5.0             0    8     103,648   26,802       12_control_and_scan_enable
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
