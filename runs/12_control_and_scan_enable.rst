@@ -67,19 +67,23 @@ passes on 17,742 pins and fails on all of them with the earlier constraints:
     check: FAIL no hold path starts at scan_en
     check: FAIL no setup path starts at scan_en
 
-Sign-off now times the paths. From its own endpoint list of run S's frozen
-design (``timing/MODE/CORNER/sta.tsv``):
+Sign-off now times the paths. From its own endpoint list of run T's frozen
+design (``timing/MODE/CORNER/sta.tsv``; run S's differs by under 1 ps):
 
 ========================  ===========  ================================  =================================
 Mode and corner           Endpoints    Worst setup from ``scan_en``      Worst hold from ``scan_en``
 ========================  ===========  ================================  =================================
-``shift``, SS             18,508       +5,433 ps, ``ar_word_q[3]_reg``   +66.3 ps, ``notify_ready_reg``
-``shift``, FF             18,508       +6,202 ps, ``ar_word_q[3]_reg``   +36.3 ps, ``notify_ready_reg``
+``shift``, SS             18,508       +5,432 ps, ``ar_word_q[3]_reg``   +65.8 ps, ``notify_ready_reg``
+``shift``, FF             18,508       +6,201 ps, ``ar_word_q[3]_reg``   +35.7 ps, ``notify_ready_reg``
 ``func``, SS and FF       0            none (held at 0)                  none (held at 0)
 ========================  ===========  ================================  =================================
 
 The 18,508 endpoints are the 17,703 scan flops and the 805 clock gates of
-the final database.
+the final database. Sign-off's timed endpoints rose from 76,448 in run R to
+94,958, and its count of exceptions from two to one, since the ``shift``
+mode's case analysis is gone. The
+project's check gave the same worst figures on the flow's extraction
+(``make scan-enable``: +5,467 ps at SS, +35.7 ps at FF).
 
 Run S
 =====
@@ -139,3 +143,44 @@ as in run S and listed its net (``net5335``, a ``scan_en`` branch of 32
 flops). The second session, from the repair's database without that net's
 wires, routed 58 nets in 11 minutes with 0 router violations (4 after the
 first iterations).
+
+==========================  =========  =========  ==========  ==========================================
+Stage (run T)               WNS (ps)   TNS (ps)   Hold (ps)   Note
+==========================  =========  =========  ==========  ==========================================
+Routed extraction           -19.2      -130
+Swap ECO                    +0.15      0                      54 setup and 32 hold swaps, 1 undone
+Routed repair                                     +5.0 (FF)   13 delay cells, 2 cells moved, 58 nets
+Routed trim                 +4.2       0          +27.4       4 swaps, 0 router markers
+Frozen sign-off             +4.2       0          +5.0        SIGNOFF PASS, 28 checks
+==========================  =========  =========  ==========  ==========================================
+
+::
+
+    figures: ... power_mw=57.315 period_ns=1 setup_slack_ns=0.004222 hold_slack_ns=0.005033 timed_endpoints=94958 ...
+    SIGNOFF PASS dedup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures script on run T's final database:
+
+================================  ============  ============  ============  ========
+Figure                            SS            TT            FF            Target
+================================  ============  ============  ============  ========
+``clk`` insertion delay, max      341.6 ps      286.6 ps      260.8 ps      350 ps
+``clk`` skew                      **89.9 ps**   **85.1 ps**   **85.0 ps**   80 ps
+``clk_ctl`` insertion delay, max  248.0 ps      189.9 ps      159.6 ps      420 ps
+``clk_ctl`` skew                  19.4 ps       15.4 ps       13.4 ps       80 ps
+Utilization                       52.4%                                     50-54%
+================================  ============  ============  ============  ========
+
+Skew misses at every corner, as in run R but by more. At SS the earliest
+sink is again the stage SRAM's clock pin (``u_stage.u_macro/clk``,
+251.7 ps), whose gate is fed one stage above the branches, and the latest
+an AXI read register free of gates (``fetch_r_data[508]_reg``, 341.6 ps).
+The sinks free of gates spread over 75.2 ps (266.4 to 341.6 ps) against
+62.0 ps in run R, and the SRAM pin lies 14.7 ps before the earliest of them
+(run R: 14.3 ps). The tree stage is the same as in run R, so the wider
+spread comes with the new placement. The miss stands: the mends of this
+record change no tree setting.
+
+The scan shift passed all 16 chains of the final database, and the reset
+check passed.
+
