@@ -184,3 +184,42 @@ record change no tree setting.
 The scan shift passed all 16 chains of the final database, and the reset
 check passed.
 
+Kit-update ECO of run T
+=======================
+
+The kit ECO ran on run T's final database: 52 setup Vt swaps and 10 resized
+cells, 14 trim swaps and one resized clock driver, no cell added, 0 banned
+instances left, and 177 nets routed again in one session with 0 violations.
+Every target of the ECO stage was met on the updated extraction (setup at
+SS +3.73 ps, hold at FF +5.49 ps, clock pin slew at TT 38.0 ps). Its figures
+on the updated views meet ``clk`` skew at every corner (SS 78.0, TT 67.9,
+FF 65.5 ps; insertion 333.4 ps at SS), the scan shift passed all 16
+chains, and the hand-off views of both databases passed (11 and 12 steps).
+
+The ECO's first sign-off ended in SIGNOFF FAIL with 28 checks passed,
+failed only on ``goals``, whose one failing item was the pending row of
+the ECO's power, stale once a gated ECO signs off at 57.62 mW:
+
+::
+
+    fail pending/power_mw: nothing fails under the pending row dedup_engine_eco:goals:power_mw: remove the row
+    SIGNOFF FAIL dedup_engine_eco (not signed off): 28 passed; failed: goals; ...
+
+The row had been taken out in ``725ef15`` while that sign-off ran, and its
+worktree moved there, but sign-off had read the list at its start. The
+ECO's sign-off was run again on the same databases at ``725ef15``:
+
+::
+
+    figures: ... power_mw=57.624 period_ns=1 setup_slack_ns=0.003728 hold_slack_ns=0.005488 timed_endpoints=94958 ...
+    SIGNOFF PASS dedup_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+In the ECO's sign-off the ``scan_en`` paths of ``shift`` meet setup by
++5,403 ps at SS and hold by +37.5 ps at FF over the same 18,508 endpoints.
+
+Not run
+=======
+
+``signoff run --release`` was not run on either configuration. The reset
+check ran once, on the RTL that both databases share.
+

@@ -11,80 +11,83 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-The routed layout of the frozen design of run G (commit `67ae5f5`), drawn
-by `make picture` from its final DEF.
+The routed layout of the frozen design of run T (stages of commit
+`07f222f`), drawn by `scripts/layout_image.py` (`make picture`) from its
+final DEF.
 
-## Release 1.1: open
+## State of main: release 1.1 design with two mends
 
-Release 1.1 cuts power by clock gating. The RTL gates 38 register groups and
-SRAMs on the kit ICG, with `scan_en` as the test enable (specification,
-section 4.1, reviewed as DR-20 to DR-25), and the tree stage hands each gated
-flop to a copy of its gate at the depth of a leaf buffer (section 7). The
-function holds on the locked bench of release 1.0: 15 of 15 runs, coverage
-99.4% of lines and 98.3% of branches by the design's own bench, mutants
-90.0% and 85% with the same six survivors, throughput 0.9798 records per
-cycle (commit `81862ee` on, `make function`).
+Main holds release 1.1's clock gating (38 register groups and SRAMs on the
+kit ICG, `scan_en` as the test enable; specification, sections 4.1 and 7)
+and two mends laid out together in runs S and T (`runs/12_control_and_scan_enable.rst`):
 
-**Release 1.1 is not signed off, and nothing of it is released.**
-Run R (`runs/11_gated_closure.rst`) is `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at `616ceb4` in a new worktree with an empty build
-folder, the run meant to sign release 1.1 off. It built the frozen design to
-GDS with 0 routing violations and setup met at SS on the flow's extraction
-(+1.5 ps), and its routed repair found nothing to mend. Its frozen sign-off
-ended in **SIGNOFF FAIL** with 27 checks passed and one failed, `goals`, and
-the only failing item was the pending row for power itself: sign-off
-measured **57.29 mW** against at most 76.0 mW (release 1.0: 90.26 mW) and
-asks for the row to go (`nothing fails under the pending row
-dedup_engine:goals:power_mw: remove the row`). The row is removed since, but
-no sign-off has run without it, so the frozen design is not signed off.
-`runs/signoff.csv` holds run R's frozen figures beside release 1.0's ECO
-figures. The figures script failed on one item: `clk` skew at SS is 80.2 ps
-against 80 ps, its earliest sink the stage SRAM's clock pin, which the SRAM
-gates' earlier feed brought forward. At landing the kit-update ECO was in
-routing, so neither the ECO's sign-off nor `signoff run --release` exists.
+* A CONTROL write with START and END_SCAN set no longer ends formation. The
+  control registers take END_SCAN only from a write without START
+  (specification, section 2.2). `tests/unit/control_both_bits_tb.sv`
+  writes CONTROL = 0x3 after 100 of 300 records at 8 and 16 ways and
+  checks that formation runs to `rec_last`; it and the control register
+  bench fail on the earlier RTL and pass now.
+* The `shift` mode leaves `scan_en` free, so sign-off times its paths to
+  the 17,703 scan flops' SE pins and the 805 gate test enables for setup
+  and hold at 100 MHz. Before, no mode timed them. `scripts/check_scan_enable.tcl`
+  fails on the earlier constraints and runs in `make ci` and `make signoff`.
 
-Run I (`runs/11_gated_closure.rst`) is `make signoff THREADS=10` at
-`1ec833b`, whose routed-repair scripts were those of `c8d0d86`. It was the
-first gated run to reach a final database, with the clock figures below, but
-its tree put 180 `clk` registers behind the control clock's gate, so it is
-not a valid design. Runs H and I share that fault. Since `f0e90a5` the tree
-stage cannot make it and stops if any sink changes clocks. Run I's sign-off
-was stopped in its gate-level simulations, so no power figure of release 1.1
-exists yet, and `signoff/pending` lists power for both configurations.
+Run S met two faults of the flow that the new placement exposed, and both
+were mended on the way (specification, section 8): a hold swap to an RVT
+flop broke setup by 3.8 ps and stopped the swap ECO, so a hold swap that
+breaks setup is now undone (`aa2a1cb`); and the routed repair's router,
+retried in the same session after DRT-1231, kept 175 markers that its
+stopped first run had written, so it now routes again in a new session
+(`07f222f`).
 
-| Target | Specification | Release 1.0, run G | Run I (`1ec833b`), not valid | Run R (`616ceb4`), at landing | Source |
-|---|---|---|---|---|---|
-| Power, sustained workload | at most 76.0 mW | 90.26 mW (signed off) | not measured | **57.29 mW** (sign-off's figure, verdict FAIL on the stale pending row) | `signoff` power |
-| Clock gates | plan, section 4.1 | 1 (control clock) | 38 in the RTL, 674 cells | 38 in the RTL, 804 cells | tree stage |
-| Insertion delay `clk`, SS | 350 ps | 334.7 ps | 336.3 ps | 344.2 ps | `scripts/figures.sh` |
-| Skew `clk`, SS | 80 ps | 53.1 ps | 68.5 ps | **80.2 ps** | `scripts/figures.sh` |
-| Insertion delay `clk_ctl`, SS | 420 ps | 236.6 ps | 241.7 ps | 240.9 ps | `scripts/figures.sh` |
-| Hold cells | at most half of 3,845 | 3,845 | 3,800 | **2,981** | tree stage |
-| Setup at SS | met | +4.38 ps | +4.6 ps | +1.5 ps (flow), slack passed | flow, `signoff` slack |
-| Routing | no violation | 0 | 15 markers | 0 | router, `signoff` routing |
-| Outline, utilization | 50 to 54% | 51.5% | 52.6% | 52.5%, outline kept | `scripts/figures.sh` |
+**Both configurations of run T end in SIGNOFF PASS**: the frozen design with
+28 checks and the kit-update ECO with 29. Run T is `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at `07f222f`, which went on from run S's detailed
+route (run S: `9daa0f9` and `aa2a1cb`, the same files for those stages). Its
+first ECO sign-off failed only on the pending row of the ECO's power, which
+it had read before `725ef15` emptied `signoff/pending`; `signoff run
+signoff/dedup_engine_eco.toml --record` at `725ef15` on the same databases
+passed. The figures below are run T's, recorded in `runs/signoff.csv`. The
+frozen design's own figures miss `clk` skew, so `make signoff` ends on a
+failed step.
 
-Open for release 1.1 (each in `runs/11_gated_closure.rst`):
+| Target | Specification | Frozen, run T | ECO, run T | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed (second run; the first failed only on the stale pending row) | `signoff` |
+| Power, sustained workload | at most 76.0 mW | 57.31 mW | 57.62 mW | `signoff` power |
+| Setup at SS, hold at FF | met | +4.22 ps, +5.03 ps | +3.73 ps, +5.49 ps | `signoff` slack |
+| `scan_en` in `shift`: setup SS, hold FF | met, every pin timed | +5,432 ps, +35.7 ps, 18,508 endpoints | +5,403 ps, +37.5 ps, 18,508 endpoints | `signoff` slack, `sta.tsv` |
+| Timed endpoints | | 94,958 (run R: 76,448) | 94,958 | `signoff` figures |
+| Insertion delay `clk`, every corner | 350 ps | SS 341.6, TT 286.6, FF 260.8 ps | SS 333.4, TT 272.5, FF 244.0 ps | `scripts/figures.sh` |
+| Skew `clk`, every corner | 80 ps | **missed**: SS 89.9, TT 85.1, FF 85.0 ps | met: SS 78.0, TT 67.9, FF 65.5 ps | `scripts/figures.sh` |
+| Insertion delay, skew `clk_ctl`, SS | 420 ps, 80 ps | 248.0 ps, 19.4 ps | | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | **missed**: 3,274 at the tree stage, 13 in the routed repair | none added | tree stage, routed repair |
+| Routing | no violation | 0 router markers, `signoff` routing and drc pass | 177 nets routed again, 0 markers | router, `signoff` |
+| Utilization, SLVT share | 50 to 54%, at most 25% | 52.4%, 2.57% | | `scripts/figures.sh` |
+| Scan chains, reset check | 16 chains shift, no unknown output | pass, pass | 16 chains pass; the reset check is of the RTL, shared | own scripts |
 
-* No SIGNOFF PASS of release 1.1 exists yet: run R's frozen sign-off failed
-  only on the stale power row, and the ECO was not signed off.
-* `clk` skew at SS misses by 0.2 ps in run R, set by the SRAM clock that
-  hangs a stage early to save hold cells.
-* Hold cells are not halved: 2,981 in run R against 3,845. The margins were
-  checked against the routed extraction and kept.
-* In run R the clock pins of 29 gate copies and SRAM gates had 58.8 to
-  92.1 ps of slew at TT on the flow's extraction, while register clock pins
-  stayed under 41 ps; the routed repair looks at register clock pins alone.
-* Run I's routed repair left 15 router markers around a rerouted `scan_en`
-  branch, and the retry of `616ceb4` did not clear them on run I's
-  database.
-* The don't-use list stays, each entry with a reason from a run
-  (specification, section 8): with the small drives and RVT cells, trial L
-  needed a new outline and missed setup by 80.8 ps on global routes.
+Open (each in `runs/12_control_and_scan_enable.rst`):
+
+* `clk` skew of the frozen design misses at every corner (the ECO's, on the
+  updated views, meets it). The earliest sink is the stage SRAM's clock pin
+  (251.7 ps at SS), whose gate hangs one stage above the branches to save
+  hold cells; the free registers spread from 266.4 to 341.6 ps.
+* Hold cells are not halved: 3,274 against release 1.0's 3,845.
+* Nothing of release 1.1 is released: `signoff run --release` was not run.
+* Clock pins of gate copies on branch nets reach 160 ps of slew at TT on the
+  flow's extraction (the flow's ECO log), while register clock pins stay
+  under 60 ps and sign-off's clock check passes; the routed repair looks at
+  register clock pins alone.
+* The don't-use list stays (specification, section 8): with the small
+  drives and RVT cells, trial L needed a new outline and missed setup by
+  80.8 ps at global route.
 * The dirty filter arrays' halos reach 0.68 um (north) and 0.17 um (east)
   outside the core on the present outline.
-* Not finished on a gated database: the kit-update ECO and its sign-off,
-  the hand-off views of the ECO, and `signoff run --release`.
+
+Earlier runs of release 1.1 (`runs/11_gated_closure.rst`): run I (`1ec833b`)
+put 180 `clk` registers behind the control gate, a fault that the tree stage
+now stops on; run R (`616ceb4`) built a valid gated design whose frozen
+sign-off failed only on a stale pending row, with `clk` skew 80.2 ps at SS.
 
 ## Release 1.0: signed off
 
@@ -187,8 +190,9 @@ through global placement with `flow/ci_check.tcl`,
 scan flop's SE and every gate's test enable timed from `scan_en` in the
 `shift` mode), `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed in 25 minutes at commit `b51e510`, on a fresh worktree
-beside run R; later commits change only documents.
+HOME unset passed in 20 minutes at commit `56707d4`, on a fresh worktree
+beside run T; later commits change only documents, run records and the
+empty `signoff/pending`.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
