@@ -39,7 +39,8 @@ a valid design. Runs 54 to 60 are run S at ``9daa0f9``, moved to ``aa2a1cb``
 after its swap ECO stopped; row 59's DRC count is the router's markers, and
 row 60 its frozen sign-off. Runs 61 and 62 are run T at ``07f222f``, which
 took run S's databases up to the detailed route and ran the swap ECO and
-everything after it again.
+everything after it again, and run 63 the sign-off of run T's kit-update
+ECO at ``725ef15``.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -106,4 +107,5 @@ everything after it again.
 60  aa2a1cb   sign-off     +4.2      0            +5.0             0    8     103,648   26,802       12_control_and_scan_enable
 61  07f222f   routed trim  +4.2      0            +27.4            0    8                            12_control_and_scan_enable
 62  07f222f   sign-off     +4.2      0            +5.0             0    8     103,648   26,802       12_control_and_scan_enable
+63  725ef15   kit ECO      +3.7      0            +5.5             0    8     103,648   26,802       12_control_and_scan_enable
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
