@@ -184,6 +184,13 @@ record change no tree setting.
 The scan shift passed all 16 chains of the final database, and the reset
 check passed.
 
+The swap ECO's clock session read up to 160.3 ps of clock pin slew at TT on
+the routed extraction, on 19 clock pins of gate copies and SRAM gates on
+branch nets (``eco: 6 slow leaves, 0 RVT flops, worst clock pin slew 160.28
+ps, 19 pins above 58.5 ps``), while the routed repair, which looks at
+register clock pins alone, found them at 54.5 ps. Sign-off's clock check
+passed 16 of 16 items.
+
 Kit-update ECO of run T
 =======================
 
