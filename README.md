@@ -190,9 +190,8 @@ through global placement with `flow/ci_check.tcl`,
 scan flop's SE and every gate's test enable timed from `scan_en` in the
 `shift` mode), `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed in 20 minutes at commit `56707d4`, on a fresh worktree
-beside run T; later commits change only documents, run records and the
-empty `signoff/pending`.
+HOME unset passed in 17 minutes at commit `69cd814`, on a fresh worktree;
+later commits change only documents and run records.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
