@@ -207,8 +207,9 @@ epoch goes on with the data as returned. Both flags are cleared at START. The co
 to 2^25 - 1. Counters follow their events within 8 ``clk`` cycles, and the
 phase code follows the end conditions of the phase table within 100 ``clk``
 cycles. The exact delay is free. Settings written while an epoch runs take effect at the next
-START, because the core copies them then. Reset values are 0 for every
-register, except ID.
+START, because the core copies them then. The read-write registers reset
+to 0. STATUS and the counters show the core, so they read idle and 0 after a
+core reset and keep their values through a control reset alone.
 
 3. Shared resources
 ===================

@@ -436,7 +436,7 @@ pending, comes at or after the second ``clk`` edge before the first edge that
 samples ``rst_n`` high, and lost when it comes earlier.
 
 A control reset alone holds every ``s_axil_`` ready and valid low and returns
-the register file to its defaults. The epoch in flight is not disturbed,
+the read-write registers to 0. The epoch in flight is not disturbed,
 because the core copied every base address and setting into its own
 registers at START and uses only those copies. The divider, the gate and
 ``ctl_phase`` keep toggling, so an outside manager aligned to ``ctl_phase``
