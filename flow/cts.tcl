@@ -649,6 +649,51 @@ foreach feed [dict keys $feeds] {
   }
 }
 set uppers [dict keys $uppers]
+
+# The SRAMs block M1 to M4, so a wire that runs straight across one, with
+# its halo, must climb to M5 or M6 over it, where the signal nets that cross
+# the SRAM columns crowd, or run round one of its ends. A distance on the
+# clock tree counts such a run as the way round the nearer end.
+set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+set halo_y [expr {round([lindex $macro_halo 1] * $units)}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                             [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+proc sram_detour {x0 y0 x1 y1} {
+  set low_x  [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y  [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  set detour 0
+  foreach box $::sram_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$low_x < $box_x0 && $high_x > $box_x1 && $low_y >= $box_y0 && $high_y <= $box_y1} {
+      incr detour [expr {2 * min($low_y - $box_y0, $box_y1 - $high_y)}]
+    } elseif {$low_y < $box_y0 && $high_y > $box_y1 && $low_x >= $box_x0 && $high_x <= $box_x1} {
+      incr detour [expr {2 * min($low_x - $box_x0, $box_x1 - $high_x)}]
+    }
+  }
+  return $detour
+}
+proc across_sram {x0 y0 x1 y1} {
+  foreach box $::sram_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {(min($x0, $x1) < $box_x0 && max($x0, $x1) > $box_x1 && min($y0, $y1) >= $box_y0 && max($y0, $y1) <= $box_y1)
+        || (min($y0, $y1) < $box_y0 && max($y0, $y1) > $box_y1 && min($x0, $x1) >= $box_x0 && max($x0, $x1) <= $box_x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+proc route_distance {x0 y0 x1 y1} {
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0) + [sram_detour $x0 $y0 $x1 $y1]}]
+}
+
 proc upper_for {uppers x y limit} {
   set best ""
   set best_distance 0
@@ -656,7 +701,7 @@ proc upper_for {uppers x y limit} {
     foreach upper $uppers {
       if {!$crowded && [llength [[[$upper findITerm Y] getNet] getITerms]] > $limit} continue
       lassign [$upper getLocation] upper_x upper_y
-      set distance [expr {abs($upper_x - $x) + abs($upper_y - $y)}]
+      set distance [route_distance $upper_x $upper_y $x $y]
       if {$best eq "" || $distance < $best_distance} {
         set best $upper
         set best_distance $distance
@@ -703,7 +748,6 @@ foreach feed [dict keys $feeds] {
 }
 puts "cts: $branch_splits branch buffers added beside crowded branches"
 
-set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
 set gap [expr {round(1.0 * $units)}]
 foreach gate $sram_gates {
   set pin ""
@@ -721,24 +765,216 @@ foreach gate $sram_gates {
   # therefore fed one stage above the leaves, by the nearest lightly loaded
   # buffer of that level. Fed by the nearest leaf's own grandparent, 57 um
   # away, one gate delayed that buffer's other branches by 17.5 ps.
-  set upper [upper_for $uppers $pin_x $pin_y [expr {$tree_branch_fanout / 2}]]
-  if {$upper eq ""} {
-    error "no tree buffer above the leaves for [$macro getName]"
-  }
-  set feed [[$upper findITerm Y] getNet]
   set width [[$gate getMaster] getWidth]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $halo_x - $gap - $width}]
   } else {
     set x [expr {[$box xMax] + $halo_x + $gap}]
   }
+  set upper [upper_for $uppers $x $pin_y [expr {$tree_branch_fanout / 2}]]
+  if {$upper eq ""} {
+    error "no tree buffer above the leaves for [$macro getName]"
+  }
+  set feed [[$upper findITerm Y] getNet]
   $gate setLocation $x $pin_y
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $feed
   lassign [$upper getLocation] upper_x upper_y
   puts [format "cts: %s/%s on %s, fed by %s, %.1f um away" [$macro getName] $sram_clock_pin \
-    [$gate getName] [$upper getName] [expr {double(abs($upper_x - $x) + abs($upper_y - $pin_y)) / $units}]]
+    [$gate getName] [$upper getName] [expr {double([route_distance $upper_x $upper_y $x $pin_y]) / $units}]]
 }
+global_connect
+detailed_placement
+
+# ============================================================================
+# No net below the branches across an SRAM
+# ============================================================================
+# The tree builder clusters sinks and branches by distance alone, and the
+# edits above hang leaves and copies by it, so a leaf or branch net can have
+# its driver on one side of an SRAM and loads on the other. The placement
+# estimate draws such a net straight over the SRAM, but the router may take
+# it round the SRAM's end. In run T the global router took one branch net
+# of 12 loads, 8 of them east of the stage SRAM and its buffer west of it,
+# round the SRAM's south end: those 8 loads came 40 to 48 ps later on the
+# routed extraction than on the tree's estimate, and their flops were the
+# latest of the tree (341.6 ps at SS), 13.6 ps after any other. Every such
+# net of the register tree is therefore taken apart:
+#  - a flop across an SRAM from its leaf buffer or gate copy goes to a twin
+#    of that driver (for a copy, on the same enable) at the centre of those
+#    flops, fed from the driver's own feed; a driver with every flop across
+#    moves to their centre instead;
+#  - a leaf or gate copy across an SRAM from its branch buffer then goes to
+#    the nearest branch buffer on its own side within the leaf reach that
+#    drives fewer than tree_branch_fanout loads, or else, grouped by the leaf
+#    reach, to a new buffer of the branch's cell at the group's centre, fed
+#    like a split branch.
+# Only the feeds of the levels above then cross an SRAM, each with few loads.
+# Sides are judged on legal locations: the tree builder leaves buffers in
+# the SRAMs' halos, and one on the halo's edge sees no SRAM between itself
+# and a load beyond it.
+proc sink_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [list $pin {*}[pin_centre [$pin getInst]]]
+    }
+  }
+  return $loads
+}
+proc centre_of {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+set leaf_drivers [concat $leaves $register_copies]
+set side_twins 0
+set side_moves 0
+set side_new {}
+foreach driver $leaf_drivers {
+  set is_gate [string match ICG* [[$driver getMaster] getName]]
+  set output [$driver findITerm [expr {$is_gate ? "GCLK" : "Y"}]]
+  set input  [$driver findITerm [expr {$is_gate ? "CLK" : "A"}]]
+  lassign [pin_centre $driver] driver_x driver_y
+  set across {}
+  set loads [sink_loads [$output getNet]]
+  foreach load $loads {
+    if {[across_sram $driver_x $driver_y [lindex $load 1] [lindex $load 2]]} {
+      lappend across $load
+    }
+  }
+  if {[llength $across] == 0} continue
+  lassign [centre_of $across] x y
+  if {[llength $across] == [llength $loads]} {
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts [format "cts: %s moved to its %d flops across an SRAM" [$driver getName] [llength $across]]
+    incr side_moves
+    continue
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_side]
+  set net [odb::dbNet_create $block [[$output getNet] getName]_side]
+  $net setSigType CLOCK
+  if {$is_gate} {
+    foreach terminal {ENA SE} {
+      [$twin findITerm $terminal] connect [[$driver findITerm $terminal] getNet]
+    }
+    [$twin findITerm CLK] connect [$input getNet]
+    [$twin findITerm GCLK] connect $net
+    lappend register_copies $twin
+  } else {
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm Y] connect $net
+    lappend leaves $twin
+  }
+  foreach load $across {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  lappend side_new $twin
+  puts [format "cts: %d of %d flops of %s across an SRAM on %s" [llength $across] [llength $loads] \
+    [$driver getName] [$twin getName]]
+  incr side_twins
+}
+set leaf_drivers [concat $leaves $register_copies]
+
+set branch_drivers {}
+foreach driver $leaf_drivers {
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  set branch [[$input getNet] getFirstOutput]
+  if {$branch ne "NULL" && [string match clkbuf_* [[$branch getInst] getName]]} {
+    dict set branch_drivers [$branch getInst] 1
+  }
+}
+set branch_drivers [dict keys $branch_drivers]
+set is_leaf_driver {}
+foreach driver $leaf_drivers {
+  dict set is_leaf_driver $driver 1
+}
+set rehung 0
+set side_branches 0
+foreach branch $branch_drivers {
+  lassign [pin_centre $branch] branch_x branch_y
+  set far {}
+  foreach load [sink_loads [[$branch findITerm Y] getNet]] {
+    lassign $load pin x y
+    if {![dict exists $is_leaf_driver [$pin getInst]] || ![across_sram $branch_x $branch_y $x $y]} continue
+    set best ""
+    set best_distance 0
+    foreach other $branch_drivers {
+      if {$other eq $branch} continue
+      lassign [pin_centre $other] other_x other_y
+      if {[across_sram $other_x $other_y $x $y]} continue
+      set distance [route_distance $other_x $other_y $x $y]
+      if {$distance > $reach} continue
+      if {[llength [sink_loads [[$other findITerm Y] getNet]]] >= $tree_branch_fanout} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $pin disconnect
+      $pin connect [[$best findITerm Y] getNet]
+      incr rehung
+    } else {
+      lappend far $load
+    }
+  }
+  while {[llength $far] > 0} {
+    set seed [lindex $far 0]
+    set members {}
+    set rest {}
+    foreach load $far {
+      if {[route_distance [lindex $seed 1] [lindex $seed 2] [lindex $load 1] [lindex $load 2]] <= $reach} {
+        lappend members $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    lassign [centre_of $members] x y
+    set buffer [odb::dbInst_create $block [$branch getMaster] clkbuf_side_$side_branches]
+    set net [odb::dbNet_create $block clkbuf_side_${side_branches}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach load $members {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upper [upper_for $uppers $x $y [expr {$tree_branch_fanout / 2}]]
+    set feed [expr {$upper eq "" ? [[$branch findITerm A] getNet] : [[$upper findITerm Y] getNet]}]
+    [$buffer findITerm A] connect $feed
+    puts [format "cts: %d loads of %s across an SRAM on %s, fed from %s" [llength $members] \
+      [$branch getName] [$buffer getName] [[[$feed getFirstOutput] getInst] getName]]
+    incr side_branches
+  }
+}
+set idle_after 0
+while {1} {
+  set found [idle_tree_buffers $block]
+  if {[llength $found] == 0} break
+  foreach buffer $found {
+    set net [[$buffer findITerm Y] getNet]
+    puts "cts: idle buffer [$buffer getName] removed"
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr idle_after
+  }
+}
+puts "cts: across SRAMs, $side_twins leaf twins, $side_moves leaves moved, $rehung loads on a branch of\
+  their side, $side_branches branch buffers added, $idle_after buffers left idle removed"
+
 global_connect
 detailed_placement
 
