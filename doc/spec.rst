@@ -558,9 +558,28 @@ about 50 ps of hold at FF, and fed beside the leaf (run I) they took 1,806
 delay cells, while setup into and out of the macros keeps more than 570 ps
 at SS. One stage earlier, the tree stage's functional hold repair placed
 2,439 delay cells in place of 3,306 on the same placement, and the latest
-sink came at 349.3 ps on the tree stage's estimate. The scan chains are
-stitched leaf by leaf after the hand-over (section 9), each gate copy
-counting as a leaf.
+sink came at 349.3 ps on the tree stage's estimate.
+
+No leaf or branch net of the ``clk`` register tree crosses an SRAM. The
+SRAMs block M1 to M4, so a net with its driver on one side of an SRAM's halo
+and loads on the other must climb over the SRAM, where the signal nets that
+cross the SRAM columns crowd M6, or go round one of its ends. The placement
+estimate sees neither, and a net taken round an end made its loads the
+latest of the tree. Once the tree and its gates are legal, a flop across an
+SRAM from its leaf buffer or gate copy goes to a twin of that driver (on the
+same enable) at the centre of those flops, fed from the same net; a driver
+whose flops all lie across moves to their centre. A leaf or gate copy across
+an SRAM from its branch buffer then goes to the nearest branch buffer on its
+own side within 40 um that drives fewer than 12 loads, or else, grouped
+within 40 um, to a new branch buffer at the group's centre, fed like a split
+branch. Where the feed of a split branch, a new branch or an SRAM gate is
+chosen, a straight run across an SRAM counts as the way round its nearer
+end. Only the nets of level 5 and above, with few loads each, then cross an
+SRAM, and after global routing each of them gets guides of its own, as the
+trunk does: a spine on M6 at the driver's height over the span of its pins
+and a run on M5 from the spine to each load, so that the detailed router
+crosses the SRAM where the tree estimate drew the net. The scan chains are stitched leaf by leaf after the hand-over
+(section 9), each gate copy counting as a leaf.
 
 The following table gives the delay budget at SS from the ``clk`` port to a
 register's clock pin. The measured column is the latest arrival along one

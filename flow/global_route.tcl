@@ -170,6 +170,80 @@ foreach net $trunk_nets {
 puts "route: guides of $trunk_count trunk nets on [$east_layer getName] and [$south_layer getName]"
 
 # ============================================================================
+# Tree nets across an SRAM
+# ============================================================================
+# The tree stage keeps every leaf and branch net on one side of each SRAM,
+# but the nets of the upper levels join buffers in different channels and
+# cross the SRAMs, which block M1 to M4. Over an SRAM the signal nets that
+# cross the SRAM columns crowd M6. In run U's first global route the router
+# took the level-1 net of the east half 15 um north along the stage SRAM to
+# cross it there, which made that half of the register tree 11.6 ps later
+# than the other on global-route parasitics (clk spread 77.9 ps at SS,
+# against 57.1 ps on the tree's estimate). Each clock net with a load across an SRAM from
+# its driver therefore gets guides of its own, as the trunk does: a spine
+# on M6 at the driver's height over every pin's span, a run on M5 from the
+# spine to each load, and a stack of every layer at each pin's routing cell.
+set spine_layer [$tech findLayer M6]
+set riser_layer [$tech findLayer M5]
+set units [$block getDbUnitsPerMicron]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] - round([lindex $macro_halo 0] * $units)}] \
+                             [expr {[$box yMin] - round([lindex $macro_halo 1] * $units)}] \
+                             [expr {[$box xMax] + round([lindex $macro_halo 0] * $units)}] \
+                             [expr {[$box yMax] + round([lindex $macro_halo 1] * $units)}]]
+  }
+}
+if {[llength $sram_boxes] == 0} {
+  error "no SRAM found for the tree guides"
+}
+proc across_sram {x0 y0 x1 y1} {
+  foreach box $::sram_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {(min($x0, $x1) < $box_x0 && max($x0, $x1) > $box_x1 && min($y0, $y1) >= $box_y0 && max($y0, $y1) <= $box_y1)
+        || (min($y0, $y1) < $box_y0 && max($y0, $y1) > $box_y1 && min($x0, $x1) >= $box_x0 && max($x0, $x1) <= $box_x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+set tree_guided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_nets $net] >= 0} continue
+  set points [pin_points $net]
+  if {[llength $points] < 2 || [lindex $points 0 0] != 0 || [lindex $points 1 0] != 1} continue
+  lassign [lindex $points 0] - driver_x driver_y
+  set crossing 0
+  foreach point [lrange $points 1 end] {
+    if {[across_sram $driver_x $driver_y [lindex $point 1] [lindex $point 2]]} {
+      set crossing 1
+    }
+  }
+  if {!$crossing} continue
+  $net clearGuides
+  lassign [around $driver_y [$die yMin] [$die yMax]] spine_y0 spine_y1
+  set low_x  $driver_x
+  set high_x $driver_x
+  foreach point $points {
+    lassign $point - x y
+    lassign [around $x [$die xMin] [$die xMax]] x0 x1
+    lassign [around $y [$die yMin] [$die yMax]] y0 y1
+    foreach layer $routing_layers {
+      add_guide $net $layer $x0 $y0 $x1 $y1
+    }
+    add_guide $net $riser_layer $x0 [expr {min($y0, $spine_y0)}] $x1 [expr {max($y1, $spine_y1)}]
+    set low_x  [expr {min($low_x, $x0)}]
+    set high_x [expr {max($high_x, $x1)}]
+  }
+  add_guide $net $spine_layer $low_x $spine_y0 $high_x $spine_y1
+  lappend tree_guided [$net getName]
+}
+puts "route: guides of [llength $tree_guided] tree nets across an SRAM on [$spine_layer getName] and\
+  [$riser_layer getName]: [join $tree_guided {, }]"
+
+# ============================================================================
 # Reports
 # ============================================================================
 estimate_parasitics -global_routing
