@@ -715,7 +715,11 @@ round's design repair, and that net reached 419 ps of slew at sign-off.
 After routing, setup misses on the extraction are mended by swapping cells
 of the failing paths to their SLVT twins, which share the layout. Scan flops
 may take their SLVT twin only here, since their LVT clock-to-output (91 ps at
-SS on a merge-tree head register of run H) starts the worst paths. Hold
+SS on a merge-tree head register of run H) starts the worst paths. A scan
+flop that captures a path still failing after those swaps takes its SLVT
+twin too, for its shorter setup time, and a hold cell on a failing path
+takes its own SLVT twin, which the platform otherwise bars, since the swap
+would else put a buffer of another layout in its place. Hold
 misses are then mended by swapping delay cells, buffers and
 scan flops to their RVT twins, which share the layout, so no wire changes;
 the swap keeps 5 ps at FF on the extraction itself, where no estimate is

@@ -47,6 +47,26 @@ foreach inst [$block getInsts] {
 # the faster flops break.
 unset_dont_use [get_lib_cells */SDF*_ASAP7_75t_SL]
 set swaps [trim_by_twins 0 build/eco/slew.rpt]
+
+# The repair's Vt swap takes the cells that drive a failing path, but not
+# the flop that captures it. In run U an AXI input, through its hold cell,
+# still missed by 2.6 ps at two skid flops of an early leaf with every
+# driver on it SLVT. A scan flop at the end of a path that still fails
+# takes its SLVT twin, whose setup time is shorter.
+set captures {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set inst [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$inst eq ""} continue
+  set master [get_property $inst ref_name]
+  if {[regsub {^(SDF.*)_ASAP7_75t_L$} $master {\1_ASAP7_75t_SL} twin] && [get_lib_cells -quiet */$twin] ne ""} {
+    dict set captures [get_full_name $inst] $twin
+  }
+}
+dict for {name twin} $captures {
+  replace_cell [get_cells $name] [get_lib_cells */$twin]
+  lappend swaps [list [[sta::sta_to_db_inst [get_cells $name]] getName] $twin]
+}
+puts "eco: [dict size $captures] capturing scan flops of failing paths on their SLVT twins"
 report_check_types -max_slew -violators
 
 # Every pin keeps its net, so the routed wires stay right

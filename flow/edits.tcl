@@ -533,8 +533,20 @@ proc trim_by_twins {margin slew_report} {
   trunk_rule_off
   global_route -start_incremental
 
+  # The platform bars the hold cells' SLVT twins (*xp*), and the repair's
+  # Vt swap then takes another cell of the same function for a hold cell on
+  # a failing path: in run U it made an input's HB4xp67 a BUFx4 SLVT, which
+  # is no twin and has another layout. The twins are allowed here, so that
+  # such a hold cell takes its own SLVT twin.
+  set hold_twins [get_lib_cells -quiet */HB*_ASAP7_75t_SL]
+  if {[llength $hold_twins] > 0} {
+    unset_dont_use $hold_twins
+  }
   repair_timing -setup -setup_margin $margin -max_passes $::setup_passes -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  if {[llength $hold_twins] > 0} {
+    set_dont_use $hold_twins
+  }
 
   file mkdir [file dirname $slew_report]
   for {set round 0} {$round < 3} {incr round} {
