@@ -19,7 +19,21 @@ report_tns
 # Every net is routed and extracted here. What setup or slew misses is taken
 # by SLVT twins (flow/edits.tcl), so that no wire changes; the final stage
 # applies the list to the routed database.
+#
+# A hold cell already on its SLVT twin has no faster twin, and the Vt swap
+# then takes a buffer of the same function in its place: in run U it made
+# hold22093 (HB4xp67 SLVT, which the frozen swap ECO had given it) a BUFx4
+# LVT, which has another layout, and the stage stopped on its twin check.
+# Such cells are held while the swaps run.
+set held [get_cells -quiet -filter "ref_name =~ HB*_ASAP7_75t_SL" *]
+if {[llength $held] > 0} {
+  set_dont_touch $held
+}
 set swaps [trim_by_twins $eco_trim_margin_ps $kit_eco_dir/trim/slew.rpt]
+if {[llength $held] > 0} {
+  unset_dont_touch $held
+}
+puts "kit_eco: [llength $held] hold cells on their SLVT twins held"
 set figures_after [timing_figures]
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
