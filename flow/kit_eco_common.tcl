@@ -24,8 +24,12 @@ file mkdir $kit_eco_dir/reports
 # The margins cover part of the gap between the estimates on the nets that
 # an edit touches and their extraction after routing. In the first run setup
 # came out 20 ps worse after routing than estimated, which the trim stage
-# takes up by Vt swaps on the routed wires.
-set eco_setup_margin_ps  5
+# takes up by Vt swaps on the routed wires. A path whose cells are all SLVT
+# already leaves the trim nothing to swap: in run U an input's path through
+# its hold cell to two skid flops came out 13.6 ps worse after routing than
+# its estimate of +5.3 ps and ended at -0.5 ps, so the setup stage keeps
+# 15 ps, the loss seen in runs T and U (14.7 and 13.6 ps).
+set eco_setup_margin_ps  15
 set eco_hold_margin_ps   5
 set eco_slew_margin      10
 set eco_cap_margin       10
