@@ -127,21 +127,21 @@ when it is made, and the run is then named in the last column.
 ============================  ======  ========  ========  ========  ======  =====================
 Figure (ps)                   Design  SS        TT        FF        Target  Measured in
 ============================  ======  ========  ========  ========  ======  =====================
-``clk`` insertion delay       frozen  334.7     272.0     240.2     350     run 41
-``clk`` skew                  frozen  53.1      45.2      41.3      80      run 41
-``clk_ctl`` insertion delay   frozen  236.6     188.8     164.3     420     run 41
-``clk_ctl`` skew              frozen  13.4      13.3      13.4      80      run 41
-``clk`` insertion delay       ECO     340.7     277.0     244.8     350     run 42
-``clk`` skew                  ECO     54.6      46.6      42.6      80      run 42
-``clk_ctl`` insertion delay   ECO     242.0     193.4     168.4     420     run 42
-``clk_ctl`` skew              ECO     15.2      15.2      15.3      80      run 42
+``clk`` insertion delay       frozen  334.6     271.1     239.4     350     run 70
+``clk`` skew                  frozen  73.4      60.4      55.2      80      run 70
+``clk_ctl`` insertion delay   frozen  243.3     186.9     157.5     420     run 70
+``clk_ctl`` skew              frozen  19.3      15.5      13.7      80      run 70
+``clk`` insertion delay       ECO     340.6     276.0     243.7     350     run 71
+``clk`` skew                  ECO     75.6      62.2      56.7      80      run 71
+``clk_ctl`` insertion delay   ECO     248.1     190.8     160.7     420     run 71
+``clk_ctl`` skew              ECO     20.0      16.5      14.6      80      run 71
 ============================  ======  ========  ========  ========  ======  =====================
 
-The frozen figures are those of run G (*Run 08: Routed Repair and the
-Release Runs*), on its final layout's extraction; the ECO's are on
-the ECO's final layout with the updated kit's views and extraction rules,
-whose higher wire capacitance adds 4 to 6 ps. The ECO design is signed
-off (run 42), and so is the frozen design (run 41). The timing models carry the ``clk`` latency of their
+The frozen figures are those of run U (*Run 13: Clock Skew of the Frozen
+Layout*), on its final layout's extraction; the ECO's are on the ECO's final
+layout with the updated kit's views and extraction rules, whose higher wire
+capacitance adds 4 to 6 ps. Both designs of run U are signed off (runs 70
+and 71). The timing models carry the ``clk`` latency of their
 own corner as clock tree path arcs, without the derate.
 
 3.2 Control clock and ``ctl_phase``
@@ -228,8 +228,8 @@ Port             Dir    Bits   Use
 ``scan_out``     out    16     one output for each chain
 ===============  =====  =====  ==========================================================
 
-Each chain holds 1,106 or 1,107 flops of the frozen design (run G, *Run 08:
-Routed Repair and the Release Runs*). Chains invert through the kit's scan flop,
+Each chain holds 1,106 or 1,107 flops of the frozen design (run U, *Run 13:
+Clock Skew of the Frozen Layout*). Chains invert through the kit's scan flop,
 which has only QN, so each chain's polarity and length must be traced from the
 netlist of the design in use. Shift runs at 100 MHz in mode ``shift`` with
 2.0 ns port budgets. ``scan_en`` is also the test enable of the control clock
@@ -242,13 +242,12 @@ hold ``scan_en`` low in functional use.
 The static IR-drop limit of the specification is 3% of the supply on each
 rail (*dedup_engine: Batch Deduplication Sort Engine*, section 6). The
 block's sign-off analysis fed the supply at every M9 strap (section 2.3) at
-0.70 V and found a worst drop of 1.88%, 13.1 mV, with 90.3 mW of workload
-power (run 41, *Run 08: Routed Repair and the Release Runs*). Drops at the levels
+0.70 V and found a worst drop of 1.44%, 10.1 mV, with 57.3 mW of workload
+power (run 70, *Run 13: Clock Skew of the Frozen Layout*). Drops at the levels
 add, so the chip's grid must hold its own static drop up to the block's straps
-to the rest of the limit, 1.12% (7.9 mV at 0.70 V), unless the limit is
-shared out otherwise at the top level. The ECO design's drop is 1.89%,
-13.2 mV, with 90.8 mW
-(run 42).
+to the rest of the limit, 1.56% (10.9 mV at 0.70 V), unless the limit is
+shared out otherwise at the top level. The ECO design's drop is 1.46%,
+10.2 mV, with 57.6 mW (run 71).
 
 8. Timing Models
 ================
@@ -316,7 +315,7 @@ Wire capacitance            the kit's                           15% more per uni
 Parasitics                  the kit's extraction rules          the updated rules
 Timing models               from the kit's Liberty              from the updated Liberty and parasitics
 Outline, pins, straps       section 2                           the same
-Clock and IR figures        run 41                              run 42 (section 3.1 and 7)
+Clock and IR figures        run 70                              run 71 (section 3.1 and 7)
 ==========================  ==================================  =============================================
 
 The capacitance change applies to placement estimates and to extraction

@@ -40,7 +40,13 @@ after its swap ECO stopped; row 59's DRC count is the router's markers, and
 row 60 its frozen sign-off. Runs 61 and 62 are run T at ``07f222f``, which
 took run S's databases up to the detailed route and ran the swap ECO and
 everything after it again, and run 63 the sign-off of run T's kit-update
-ECO at ``725ef15``.
+ECO at ``725ef15``. Runs 64 to 71 are run U: its tree stage at ``474dbea``
+on run T's placement, a first global route at ``474dbea`` (row 65) whose
+detailed route was stopped, a second at ``6781356`` with the same routes
+and timing, then the detailed route, the swap ECO and everything after it at
+``5130aeb``, and the kit-update ECO from its setup stage on at ``3c66768``;
+rows 70 and 71 are the two sign-offs of one ``make signoff`` at ``3c66768``
+on that build.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -108,4 +114,12 @@ ECO at ``725ef15``.
 61  07f222f   routed trim  +4.2      0            +27.4            0    8                            12_control_and_scan_enable
 62  07f222f   sign-off     +4.2      0            +5.0             0    8     103,648   26,802       12_control_and_scan_enable
 63  725ef15   kit ECO      +3.7      0            +5.5             0    8     103,648   26,802       12_control_and_scan_enable
+64  474dbea   clock tree   +16.4     0            +9.7                  8               26,535       13_clock_skew
+65  474dbea   glob. route  -14.5     -82                     0          8               26,999       13_clock_skew
+66  6781356   glob. route  -14.5     -82                     0          8               26,999       13_clock_skew
+67  6781356   det. route                                           0    8                            13_clock_skew
+68  5130aeb   swap ECO     +0.48     0                                  8                            13_clock_skew
+69  5130aeb   routed trim  +3.3      0            +25.2            0    8                            13_clock_skew
+70  3c66768   sign-off     +3.3      0            +5.3             0    8     103,515   26,783       13_clock_skew
+71  3c66768   kit ECO      +0.7      0            +5.9             0    8     103,516   26,784       13_clock_skew
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

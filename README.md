@@ -11,83 +11,92 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-The routed layout of the frozen design of run T (stages of commit
-`07f222f`), drawn by `scripts/layout_image.py` (`make picture`) from its
+The routed layout of the frozen design of run U (stages of commit
+`5130aeb`), drawn by `scripts/layout_image.py` (`make picture`) from its
 final DEF.
 
-## State of main: release 1.1 design with two mends
+## State of main: release 1.1 design after run U
 
 Main holds release 1.1's clock gating (38 register groups and SRAMs on the
-kit ICG, `scan_en` as the test enable; specification, sections 4.1 and 7)
-and two mends laid out together in runs S and T (`runs/12_control_and_scan_enable.rst`):
+kit ICG, `scan_en` as the test enable; specification, sections 4.1 and 7),
+the two mends of runs S and T (`runs/12_control_and_scan_enable.rst`: a
+CONTROL write with START and END_SCAN takes START alone, and the `shift`
+mode times `scan_en`), and the mend of the frozen layout's `clk` skew in
+run U (`runs/13_clock_skew.rst`):
 
-* A CONTROL write with START and END_SCAN set no longer ends formation. The
-  control registers take END_SCAN only from a write without START
-  (specification, section 2.2). `tests/unit/control_both_bits_tb.sv`
-  writes CONTROL = 0x3 after 100 of 300 records at 8 and 16 ways and
-  checks that formation runs to `rec_last`; it and the control register
-  bench fail on the earlier RTL and pass now.
-* The `shift` mode leaves `scan_en` free, so sign-off times its paths to
-  the 17,703 scan flops' SE pins and the 805 gate test enables for setup
-  and hold at 100 MHz. Before, no mode timed them. `scripts/check_scan_enable.tcl`
-  fails on the earlier constraints and runs in `make ci` and `make signoff`.
+* Run T's `clk` skew (SS 89.9, TT 85.1, FF 85.0 ps against 80) came from
+  one branch net with its buffer west of the stage SRAM and 8 of its 12
+  loads east of it, which the global router took round the SRAM's end:
+  those loads came 40 to 48 ps later than the tree's estimate. The tree
+  stage now keeps every leaf and branch net of the `clk` register tree on
+  one side of each SRAM (`474dbea`), and the clock nets of the upper levels
+  that still cross one get guides of their own over it (`6781356`;
+  specification, section 7). `scripts/clock_detours.tcl` lists clock nets
+  that the global router took outside their pins' box and fails on run T's
+  global route; `scripts/clock_arrivals.tcl` and `.py` find where a spread
+  comes from. Neither is part of `make signoff`; the figures script is the
+  check.
+* The new layout needed three changes of the ECO stages to finish
+  (specification, section 8): a hold cell on a failing path takes its own
+  SLVT twin in the swap ECO, and a scan flop that captures a path that still
+  fails takes its SLVT twin (`5130aeb`); the kit ECO's trim holds hold cells
+  already on their SLVT twin (`4445245`), and its setup stage keeps 15 ps
+  instead of 5 (`3c66768`).
 
-Run S met two faults of the flow that the new placement exposed, and both
-were mended on the way (specification, section 8): a hold swap to an RVT
-flop broke setup by 3.8 ps and stopped the swap ECO, so a hold swap that
-breaks setup is now undone (`aa2a1cb`); and the routed repair's router,
-retried in the same session after DRT-1231, kept 175 markers that its
-stopped first run had written, so it now routes again in a new session
-(`07f222f`).
+**Both configurations of run U end in SIGNOFF PASS, and every own script
+passes, in one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
+`3c66768`.** That run went on from run U's build, where every stage was up
+to date, not from a clean checkout: it ran both sign-offs, the figures, the
+scan shift and `scan_en` checks, the reset check, the kit ECO's reports and
+the hand-off views, and recorded both sign-offs in `runs/signoff.csv`. Run
+U's stages went on from run T's placement: the tree stage at `474dbea`, the
+second global route at `6781356`, the frozen design's later stages at
+`5130aeb` and the kit-update ECO from its setup stage at `3c66768`, each
+with the same files for its stage as `3c66768`. A clean-checkout run of
+`make signoff` at this commit has not been made. `signoff/pending` is
+empty. The figures below are run U's.
 
-**Both configurations of run T end in SIGNOFF PASS**: the frozen design with
-28 checks and the kit-update ECO with 29. Run T is `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at `07f222f`, which went on from run S's detailed
-route (run S: `9daa0f9` and `aa2a1cb`, the same files for those stages). Its
-first ECO sign-off failed only on the pending row of the ECO's power, which
-it had read before `725ef15` emptied `signoff/pending`; `signoff run
-signoff/dedup_engine_eco.toml --record` at `725ef15` on the same databases
-passed. The figures below are run T's, recorded in `runs/signoff.csv`. The
-frozen design's own figures miss `clk` skew, so `make signoff` ends on a
-failed step.
-
-| Target | Specification | Frozen, run T | ECO, run T | Source |
+| Target | Specification | Frozen, run U | ECO, run U | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed (second run; the first failed only on the stale pending row) | `signoff` |
-| Power, sustained workload | at most 76.0 mW | 57.31 mW | 57.62 mW | `signoff` power |
-| Setup at SS, hold at FF | met | +4.22 ps, +5.03 ps | +3.73 ps, +5.49 ps | `signoff` slack |
-| `scan_en` in `shift`: setup SS, hold FF | met, every pin timed | +5,432 ps, +35.7 ps, 18,508 endpoints | +5,403 ps, +37.5 ps, 18,508 endpoints | `signoff` slack, `sta.tsv` |
-| Timed endpoints | | 94,958 (run R: 76,448) | 94,958 | `signoff` figures |
-| Insertion delay `clk`, every corner | 350 ps | SS 341.6, TT 286.6, FF 260.8 ps | SS 333.4, TT 272.5, FF 244.0 ps | `scripts/figures.sh` |
-| Skew `clk`, every corner | 80 ps | **missed**: SS 89.9, TT 85.1, FF 85.0 ps | met: SS 78.0, TT 67.9, FF 65.5 ps | `scripts/figures.sh` |
-| Insertion delay, skew `clk_ctl`, SS | 420 ps, 80 ps | 248.0 ps, 19.4 ps | | `scripts/figures.sh` |
-| Hold cells | at most half of 3,845 | **missed**: 3,274 at the tree stage, 13 in the routed repair | none added | tree stage, routed repair |
-| Routing | no violation | 0 router markers, `signoff` routing and drc pass | 177 nets routed again, 0 markers | router, `signoff` |
-| Utilization, SLVT share | 50 to 54%, at most 25% | 52.4%, 2.57% | | `scripts/figures.sh` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed | `signoff` |
+| Power, sustained workload | at most 76.0 mW | 57.28 mW | 57.62 mW | `signoff` power |
+| Setup at SS, hold at FF | met | +3.25 ps, +5.33 ps | +0.74 ps, +5.86 ps | `signoff` slack |
+| `scan_en` in `shift`: setup SS, hold FF | met, every pin timed | +5,465 ps, +28.3 ps, 18,512 endpoints | +5,436 ps, +30.2 ps, 18,512 endpoints | `signoff` slack, `sta.tsv` |
+| Timed endpoints | | 94,970 | 94,970 | `signoff` figures |
+| Insertion delay `clk`, every corner | 350 ps | SS 334.6, TT 271.1, FF 239.4 ps | SS 340.6, TT 276.0, FF 243.7 ps | `scripts/figures.sh` |
+| Skew `clk`, every corner | 80 ps | SS 73.4, TT 60.4, FF 55.2 ps (run T: 89.9, 85.1, 85.0) | SS 75.6, TT 62.2, FF 56.7 ps | `scripts/figures.sh` |
+| Insertion delay, skew `clk_ctl`, SS | 420 ps, 80 ps | 243.3 ps, 19.3 ps | 248.1 ps, 20.0 ps | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | **missed**: 3,183, all from the tree stage | none added | tree stage, routed repair |
+| Routing | no violation | 0 router violations, `signoff` routing and drc pass | 543 nets routed again, 0 violations | router, `signoff` |
+| Utilization, SLVT share | 50 to 54%, at most 25% | 52.4%, 2.24% | 52.4%, 2.33% | `scripts/figures.sh` |
 | Scan chains, reset check | 16 chains shift, no unknown output | pass, pass | 16 chains pass; the reset check is of the RTL, shared | own scripts |
+| Hand-off views | build and read back | 11 of 11 | 12 of 12 | `make handoff` |
 
-Open (each in `runs/12_control_and_scan_enable.rst`):
+Open (each in `runs/13_clock_skew.rst` or `runs/12_control_and_scan_enable.rst`):
 
-* `clk` skew of the frozen design misses at every corner (the ECO's, on the
-  updated views, meets it). The earliest sink is the stage SRAM's clock pin
-  (251.7 ps at SS), whose gate hangs one stage above the branches to save
-  hold cells; the free registers spread from 266.4 to 341.6 ps.
-* Hold cells are not halved: 3,274 against release 1.0's 3,845.
-* Nothing of release 1.1 is released: `signoff run --release` was not run.
-* Clock pins of gate copies on branch nets reach 160 ps of slew at TT on the
-  flow's extraction (the flow's ECO log), while register clock pins stay
-  under 60 ps and sign-off's clock check passes; the routed repair looks at
-  register clock pins alone.
+* Hold cells are not halved: 3,183 against release 1.0's 3,845. The target
+  (at most half) stays missed, as in runs R and T.
+* Nothing of release 1.1 is released: `signoff run --release` was not run,
+  and no `make signoff` from a clean checkout was made at `3c66768`.
+* The margins are thin: setup +3.25 ps (frozen) and +0.74 ps (ECO) at
+  sign-off, `clk` skew 73.4 ps (frozen) and 75.6 ps (ECO) at SS against 80. The tree's estimate still does not see routes; only the
+  SRAM crossings are now guarded.
+* The routed repair found nothing to mend on run U (0 cells, 0 nets) and
+  stays a stage of the flow; no ECO script or patch is specific to run T's
+  layout, so none was set aside.
+* The swap ECO's routed trim, unlike the kit ECO's, does not hold hold cells
+  already on their SLVT twin; run U did not need it, and a later layout may.
 * The don't-use list stays (specification, section 8): with the small
   drives and RVT cells, trial L needed a new outline and missed setup by
   80.8 ps at global route.
 * The dirty filter arrays' halos reach 0.68 um (north) and 0.17 um (east)
   outside the core on the present outline.
 
-Earlier runs of release 1.1 (`runs/11_gated_closure.rst`): run I (`1ec833b`)
-put 180 `clk` registers behind the control gate, a fault that the tree stage
-now stops on; run R (`616ceb4`) built a valid gated design whose frozen
-sign-off failed only on a stale pending row, with `clk` skew 80.2 ps at SS.
+Earlier runs of release 1.1: run I (`1ec833b`) put 180 `clk` registers
+behind the control gate, a fault that the tree stage now stops on; run R
+(`616ceb4`) built a valid gated design with `clk` skew 80.2 ps at SS
+(`runs/11_gated_closure.rst`); run T (`07f222f`) passed both sign-offs but
+missed `clk` skew at every corner (`runs/12_control_and_scan_enable.rst`).
 
 ## Release 1.0: signed off
 
@@ -190,8 +199,9 @@ through global placement with `flow/ci_check.tcl`,
 scan flop's SE and every gate's test enable timed from `scan_en` in the
 `shift` mode), `signoff run --early` on the global
 placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed in 17 minutes at commit `69cd814`, on a fresh worktree;
-later commits change only documents and run records.
+HOME unset passed at commit `3c66768` on a fresh worktree, in 28 minutes
+beside run U's sign-off; later commits change only documents and run
+records.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
