@@ -510,7 +510,12 @@ The clock enters at the north-west corner. A trunk of placed SLVT buffers
 centre of the clock sinks, one buffer for every 120 um of its length, the
 first by the pin. The last trunk buffer drives the tap net over the final
 stretch to the tree's root buffer at the centre. The trunk's nets are routed
-on M6 (east) and M7 (south) under a rule of double width and spacing. The
+on M6 (east) and M7 (south) under a rule of 0.16 um width (five tracks)
+and double spacing. The design rule manual allows M6 and M7 only an odd
+multiple of the minimum width of 32 nm (rules M6.W.3 and M7.W.3), and 0.16
+um is a width of the kit's width table for both layers; the double width of
+0.064 um that the trunk had up to release 1.1's run U broke both rules on
+every trunk wire. The
 tree builder takes over at the centre, with SLVT buffers and leaves of at
 most 30 sinks within 60 um. The control clock gets its own tree behind the
 clock gate. The tree builder takes that gate on the tap net for a macro and

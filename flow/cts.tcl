@@ -146,8 +146,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Double width and spacing on the trunk
-create_ndr -name clock_trunk -width $trunk_ndr -spacing $trunk_ndr
+# Wide wires at double spacing on the trunk (settings: trunk_ndr_width)
+create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

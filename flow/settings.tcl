@@ -132,7 +132,13 @@ set control_clock_gate  u_clock_gate.u_icg
 set trunk_buffer        BUFx16f_ASAP7_75t_SL
 set trunk_inset         8.0
 set trunk_step          120.0
-set trunk_ndr           {M6:M7 *2}
+# The trunk's wires are five tracks wide on M6 and M7. The design rule
+# manual allows only an odd multiple of the minimum width there (M6.W.3,
+# M7.W.3), and the kit's width table lists 0.032, 0.16, 0.288, 0.416 and
+# 0.544 um; the double width used up to run U (0.064 um) broke M6.W.3
+# and M7.W.3 on every trunk wire. Spacing stays double.
+set trunk_ndr_width     {M6:M7 0.16}
+set trunk_ndr_spacing   {M6:M7 *2}
 set trunk_layers        {M6 M7}
 set trunk_guide_reach   2.0
 set tree_root_buffer    BUFx12f_ASAP7_75t_SL
