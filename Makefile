@@ -79,17 +79,17 @@ build/cts/hold.sha256: $(TREE) flow/hold.tcl flow/hold_ports.tcl flow/gate_view.
 	$(stamp)
 build/route/global.sha256: $(CTS) flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
-build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/settings.tcl FORCE
+build/route/inputs.sha256: $(GROUTED) flow/detail_route.tcl flow/keepout.tcl flow/settings.tcl FORCE
 	$(stamp)
 build/eco/inputs.sha256: $(ROUTED) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                         flow/edits.tcl flow/hold_twins.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
+                         flow/edits.tcl flow/keepout.tcl flow/hold_twins.tcl flow/gate_view.tcl $(SETTINGS) $(SDC) constraints/shift.sdc FORCE
 	$(stamp)
-build/eco_route/inputs.sha256: $(ECO) flow/extract.tcl flow/eco_leaf.tcl flow/eco_delay.tcl flow/eco_route.tcl flow/edits.tcl \
+build/eco_route/inputs.sha256: $(ECO) flow/extract.tcl flow/eco_leaf.tcl flow/eco_delay.tcl flow/eco_route.tcl flow/edits.tcl flow/keepout.tcl \
                                $(SETTINGS) $(SDC) FORCE
 	$(stamp)
-build/eco_route/trim.sha256: $(ECO_ROUTE) flow/extract.tcl flow/eco_trim.tcl flow/edits.tcl $(SETTINGS) $(SDC) FORCE
+build/eco_route/trim.sha256: $(ECO_ROUTE) flow/extract.tcl flow/eco_trim.tcl flow/edits.tcl flow/keepout.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
-build/final/inputs.sha256: $(ECO_ROUTE) $(ECO_TRIM) flow/finish.tcl flow/views.tcl flow/edits.tcl \
+build/final/inputs.sha256: $(ECO_ROUTE) $(ECO_TRIM) flow/finish.tcl flow/views.tcl flow/edits.tcl flow/keepout.tcl \
                            $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 build/final/gds.sha256: $(FINAL) scripts/stream_gds.py FORCE
@@ -227,11 +227,12 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 KIT_ECO_JOBS  ?= 4
-SIGNOFF_STEPS := signoff-run scan-shift reset-check figures scan-enable \
-                 signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all handoff
+SIGNOFF_STEPS := signoff-run scan-shift reset-check figures scan-enable wire-gaps \
+                 signoff-eco-run scan-shift-eco figures-eco kit-eco-reports-all handoff wire-gaps-eco
 
 .PHONY: signoff signoff-steps signoff-frozen signoff-eco signoff-run signoff-eco-run record \
-        reset-check scan-shift scan-shift-eco figures figures-eco kit-eco-reports-all scan-enable
+        reset-check scan-shift scan-shift-eco figures figures-eco kit-eco-reports-all scan-enable \
+        wire-gaps wire-gaps-eco
 signoff: gds
 	@if $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_STEPS); then \
 	  echo "make signoff: every step passed"; else echo "make signoff: a step failed"; exit 1; fi
@@ -281,6 +282,17 @@ scan-enable: $(FINAL)
 	  grep '^check: ' build/scan_enable/$$corner.log | sed "s/^/$$corner /"; \
 	done; exit $$failed
 
+# Wire widths and the gaps at wire ends on every shape of the routing
+# layers (scripts/wire_gaps.py): the sign-off's deck reads a sample of the
+# die and drops the gaps at wire ends that face a side
+wire-gaps: $(GDS)
+	@mkdir -p build/wire_gaps
+	$(PYTHON_EXE) scripts/wire_gaps.py $(GDS) --top $(DESIGN) --tracks --report build/wire_gaps/frozen.txt
+
+wire-gaps-eco: $(KIT_ECO_GDS)
+	@mkdir -p build/wire_gaps
+	$(PYTHON_EXE) scripts/wire_gaps.py $(KIT_ECO_GDS) --top $(DESIGN) --tracks --report build/wire_gaps/eco.txt
+
 figures-eco: $(KIT_ECO_FINAL)
 	FIGURES_DIR=build/figures_eco FIGURES_KIT=build/kit/lib FIGURES_SPEF=$(KIT_ECO)/final/$(DESIGN).spef \
 	  scripts/figures.sh $(KIT_ECO_FINAL)
@@ -297,7 +309,7 @@ activity:
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 VERILATOR    ?= verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
 
-.PHONY: model-tests unit function ci
+.PHONY: model-tests unit function ci wire-gaps-test
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
@@ -319,7 +331,10 @@ function:
 early-global: $(GLOBAL)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(GLOBAL) -j $(THREADS) --out build/signoff/early
 
-ci: model-tests unit function ci-flow early-global kit-test
+wire-gaps-test:
+	python3 -m pytest -q tests/test_wire_gaps.py
+
+ci: model-tests unit function ci-flow early-global kit-test wire-gaps-test
 
 
 clean:

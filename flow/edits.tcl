@@ -8,6 +8,7 @@
 if {![info exists ::edit_tag]} {
   set ::edit_tag eco
 }
+source flow/keepout.tcl
 
 # Cells that a slow leaf's driver may take, smallest first. A clock gate
 # copy drives its flops as a leaf buffer does; ICGx8DC is the strongest gate
@@ -487,7 +488,10 @@ proc route_with_retries {drc_report} {
     -droute_end_iter $::route_iterations \
     -save_guide_updates \
     -verbose 1]
-  if {![catch {tee -file $router_log $command} message]} {
+  grid_keepout_on
+  set failed [catch {tee -file $router_log $command} message]
+  grid_keepout_off
+  if {!$failed} {
     return
   }
   set log [open $router_log]

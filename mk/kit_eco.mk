@@ -10,7 +10,7 @@ KIT_ECO_KIT       := build/kit
 KIT_ECO_FINAL := $(KIT_ECO)/final/$(DESIGN).odb
 KIT_ECO_GDS   := $(KIT_ECO)/final/$(DESIGN).gds
 
-KIT_ECO_TCL   := flow/kit_eco_common.tcl flow/edits.tcl flow/kit_eco_load.tcl flow/gate_view.tcl $(SETTINGS)
+KIT_ECO_TCL   := flow/kit_eco_common.tcl flow/edits.tcl flow/keepout.tcl flow/kit_eco_load.tcl flow/gate_view.tcl $(SETTINGS)
 KIT_ECO_LEFS := $(foreach vt,R L SL,$(KIT_ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # The kit's manifest is written last and holds the hash of every view, so it
 # stands for all of them in the stamps
