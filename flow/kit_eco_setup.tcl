@@ -26,9 +26,29 @@ set before [snapshot]
 # the repair (RSZ-0074, no tree from the global routes of a net whose
 # routed guides did not join its pins), and sizing and Vt swaps alone met
 # the margin there.
+#
+# The drivers of nets with more than eco_fanout_hold loads keep their size.
+# Resizing a driver takes its net's routed wires away, and the repair then
+# times the net on a placement estimate. In run W the repair took the two
+# buffers of an input's fan-out tree (51 and 75 loads, 98 um of wire on the
+# 75) from BUFx12f to BUFx16f and BUFx24 on an estimate of +15 ps, and the
+# routed path ended at -40 ps, 22 ps worse than before the repair.
+set eco_fanout_hold 32
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_hold} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+  [$driver getInst] setDoNotTouch 1
+  lappend held [$driver getInst]
+}
+puts "kit_eco: [llength $held] drivers of nets with more than $eco_fanout_hold loads held"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $setup_passes \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_last_gasp
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 set figures_estimated [timing_figures]
 report_tns
 set slvt [check_slvt_share]
