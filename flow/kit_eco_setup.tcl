@@ -27,22 +27,29 @@ set before [snapshot]
 # routed guides did not join its pins), and sizing and Vt swaps alone met
 # the margin there.
 #
-# The drivers of nets with more than eco_fanout_hold loads keep their size.
-# Resizing a driver takes its net's routed wires away, and the repair then
-# times the net on a placement estimate. In run W the repair took the two
-# buffers of an input's fan-out tree (51 and 75 loads, 98 um of wire on the
-# 75) from BUFx12f to BUFx16f and BUFx24 on an estimate of +15 ps, and the
-# routed path ended at -40 ps, 22 ps worse than before the repair.
+# The cells on nets with more than eco_fanout_hold loads keep their size:
+# the driver, and every load that is not a register. Resizing one takes the
+# net's routed wires away, and the repair then times the net on a placement
+# estimate, which is short for a net of many loads. In run W the repair took
+# the two buffers of an input's fan-out tree (51 and 75 loads, 98 um of wire
+# on the 75) from BUFx12f to BUFx16f and BUFx24 on an estimate of +15 ps,
+# and the routed path ended at -40 ps, 22 ps worse than before the repair.
+# In run X, with the drivers held, it changed gates among the 75 loads for
+# the same estimate, and the path ended at -37.9 ps. Registers stay free for
+# their Vt swaps.
 set eco_fanout_hold 32
 set held {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_hold} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
-  [$driver getInst] setDoNotTouch 1
-  lappend held [$driver getInst]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$inst isDoNotTouch]} continue
+    if {![$pin isOutputSignal] && [[$inst getMaster] isSequential]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
 }
-puts "kit_eco: [llength $held] drivers of nets with more than $eco_fanout_hold loads held"
+puts "kit_eco: [llength $held] cells on nets with more than $eco_fanout_hold loads held"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $setup_passes \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_last_gasp
