@@ -795,6 +795,17 @@ functions exist only at that drive (``AOI222xp33``, ``OAI222xp33``,
 equivalent of allowed cells before legalization and timing repair, and swaps
 the rest to the smallest allowed drive of the same function.
 
+The ECO's setup stage repairs on the routed parasitics of the updated kit,
+but a net whose driver or load it changes loses its wires and is timed on a
+placement estimate until it is routed again. For a net of many loads that
+estimate is short: in run W the stage made the two buffers of an input's
+fan-out tree (51 and 75 loads) larger on an estimate of +15 ps, and the
+routed path came out at -40 ps. The drivers of nets with more than 32 loads
+therefore keep their size in that stage. That alone does not close the
+path: in run X the stage changed loads of the 75-load net, which lost its
+wires to the estimate again, and the routed path ended at -37.9 ps (run
+record 14). The updated kit misses setup there, and the ECO design does not sign off.
+
 11. Verification
 ================
 
@@ -893,3 +904,66 @@ transfers occur in the same order, and only their cycles move, in every run
 but ``resets`` (seed 2 for mutant 24, both seeds for mutant 102). There the
 resets are timed in cycles and land at another point of the shifted epoch,
 and those runs pass as well.
+
+11.3 Layout rules over the whole die
+------------------------------------
+
+The sign-off's design-rule check runs the flow's KLayout deck on a sample of
+the die's 10 um windows (111 of 551), and that deck drops every spacing
+marker that touches an edge longer than 36 nm on M1 to M3, or 80 nm on M8
+and M9: a gap between a short edge and the side of another shape (rule S.2
+of both sections of the design rule manual) is never reported.
+``scripts/wire_gaps.py`` measures every shape of M2 to M9 in the final GDS
+(``make wire-gaps``, and ``make wire-gaps-eco`` for the kit-update ECO; both
+are steps of ``make signoff``), with the values of the design rule manual:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layers
+     - Rules measured
+   * - M2, M3
+     - As M1: S.1 18 nm between two edges over 36 nm; S.2 25 nm between an
+       edge of 36 nm or less and a longer one; S.3 27 nm between two edges
+       of 24 to 36 nm; S.4 and S.5 31 nm where an edge is under 24 nm.
+   * - M4 to M7
+     - W.2 and W.3 across the routing direction (at most 480 or 640 nm,
+       never an even multiple of the minimum width), the kit's width table
+       on M6 and M7; S.1 across the routing direction (24 nm on M4 and M5,
+       32 nm on M6 and M7); S.2 40 nm along it, whatever the edges' lengths.
+   * - M8, M9
+     - S.1 40 nm between two edges of 80 nm or more, S.2 43 nm between an
+       edge under 80 nm and a longer one, S.3 46 nm between two edges under
+       80 nm.
+
+Gaps are measured between facing edges that overlap in projection, inside a
+shape and between shapes. The script fails on any violation of these rules,
+and on a layer without shapes. It also measures rule S.3 of M4 to M7 (wire
+ends on adjacent tracks, 40 nm) and lists it apart, without failing: the
+router's technology file does not give that rule. ``tests/test_wire_gaps.py``
+(``make wire-gaps-test``, part of ``make ci``) runs the script on small
+layouts, each with a known violation beside its clean twin, and on a layout
+without the layer it is asked for.
+
+Two faults were found this way, and both are mended in the flow:
+
+* The trunk's rule of double width gave every trunk wire a width of 64 nm on
+  M6 and M7, an even multiple of the minimum (M6.W.3, M7.W.3). The trunk is
+  now 0.16 um wide (section 7).
+* The supply grid's stacked vias from the M2 rails to the M5 straps leave M3
+  pads 90 nm wide and 34 nm tall, so their upright edges are short edges.
+  The router's technology file counts only edges under 25 nm as wire ends
+  and kept the plain 18 nm from them: on run V's frozen layout, with the
+  trunk already mended, 3,925 signal wires on M3 stood 21 nm from such a
+  pad (M3.S.2), and nothing else failed. While the router runs, in the
+  detailed route and in every routing of the ECO stages, a routing
+  obstruction 7 nm wide lies against each short edge of each such pad
+  (``flow/keepout.tcl``), so that the router's 18 nm from it give 25 nm from
+  the pad; the obstructions are removed before the database is written.
+
+The manual's rule M6.AUX.4 (the outer edge of a wide M6 or M7 shape may not
+touch a routing track's edge) is neither in the deck nor in this script. The
+trunk's wires, centred on a track, have their edges on the edges of the
+tracks two away, and the supply straps' edges are not placed against the
+tracks at all; neither is checked.

@@ -58,14 +58,19 @@ def test_end_to_end(tmp_path):
     assert code == 0, out
 
 
+def fails_then_passes(tmp_path, layer, rule, bad, good):
+    """The bad layout breaks rule once; its clean twin passes."""
+    code, out = run(layout_with(tmp_path / "bad.gds", bad), layer)
+    assert code == 1 and f"violation {rule}: 1" in out, out
+    code, out = run(layout_with(tmp_path / "good.gds", good), layer)
+    assert code == 0, out
+
+
 def test_sides(tmp_path):
     # Two long M2 wires 17 nm apart break S.1; 18 nm is clean
-    shapes = [(20, 0, 0, 0, 500, 18), (20, 0, 0, 35, 500, 53)]
-    code, out = run(layout_with(tmp_path / "e.gds", shapes), "M2")
-    assert code == 1 and "violation M2.S.1: 1" in out
-    shapes = [(20, 0, 0, 0, 500, 18), (20, 0, 0, 36, 500, 54)]
-    code, out = run(layout_with(tmp_path / "f.gds", shapes), "M2")
-    assert code == 0, out
+    fails_then_passes(tmp_path, "M2", "M2.S.1",
+                      [(20, 0, 0, 0, 500, 18), (20, 0, 0, 35, 500, 53)],
+                      [(20, 0, 0, 0, 500, 18), (20, 0, 0, 36, 500, 54)])
 
 
 @pytest.mark.parametrize("height,rule", [(64, "M6.W.3"), (128, "M6.W.3"), (96, "M6.width_table")])
@@ -93,12 +98,9 @@ def test_m7_width_across(tmp_path):
 
 def test_m6_ends_along(tmp_path):
     # Two M6 wires on one track, end to end: 40 nm along the track
-    shapes = [(60, 0, 0, 0, 500, 32), (60, 0, 539, 0, 1000, 32)]
-    code, out = run(layout_with(tmp_path / "l.gds", shapes), "M6")
-    assert code == 1 and "violation M6.S.2: 1" in out
-    shapes = [(60, 0, 0, 0, 500, 32), (60, 0, 540, 0, 1000, 32)]
-    code, out = run(layout_with(tmp_path / "m.gds", shapes), "M6")
-    assert code == 0, out
+    fails_then_passes(tmp_path, "M6", "M6.S.2",
+                      [(60, 0, 0, 0, 500, 32), (60, 0, 539, 0, 1000, 32)],
+                      [(60, 0, 0, 0, 500, 32), (60, 0, 540, 0, 1000, 32)])
 
 
 def test_missing_layer_fails(tmp_path):
