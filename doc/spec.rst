@@ -800,11 +800,14 @@ but a net whose driver or load it changes loses its wires and is timed on a
 placement estimate until it is routed again. For a net of many loads that
 estimate is short: in run W the stage made the two buffers of an input's
 fan-out tree (51 and 75 loads) larger on an estimate of +15 ps, and the
-routed path came out at -40 ps. The drivers of nets with more than 32 loads
-therefore keep their size in that stage. That alone does not close the
-path: in run X the stage changed loads of the 75-load net, which lost its
-wires to the estimate again, and the routed path ended at -37.9 ps (run
-record 14). The updated kit misses setup there, and the ECO design does not sign off.
+routed path came out at -40 ps; in run X, with those drivers held, it
+changed gates among the 75 loads for the same estimate and the path came out
+at -37.9 ps. So in the setup stage every cell on a net of more than 32 loads
+keeps its size, the driver and each load that is not a register (37,435
+cells in run Y). The repair then times those nets on their routed wires; in
+run Y it sped up the input's path ahead of the tree instead (its hold cell
+became a buffer, which the hold stage checks), and the routed trim started
+at +7.2 ps (run record 14).
 
 11. Verification
 ================

@@ -46,7 +46,12 @@ detailed route was stopped, a second at ``6781356`` with the same routes
 and timing, then the detailed route, the swap ECO and everything after it at
 ``5130aeb``, and the kit-update ECO from its setup stage on at ``3c66768``;
 rows 70 and 71 are the two sign-offs of one ``make signoff`` at ``3c66768``
-on that build.
+on that build. Runs 72 and 73 are run V, from an empty build at
+``4adfe84`` (trunk at 0.16 um), stopped after its frozen figures. Runs 74 to
+78 are run W at ``507022c`` (M3 keep-outs), from run V's global route: rows
+74 to 77 its frozen design, row 78 its kit ECO's routed trim, whose
+sign-off was stopped. Row 79 is run X's kit ECO trim at ``41ab6a5`` and
+row 80 run Y's at ``6d5905f``, on run W's frozen database; row 81 run Y's ECO sign-off.
 
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================
 #   Commit    Stage        WNS (ps)  TNS (ps)     Hold (ps)  Ovfl  DRC  Ways  Cells     Area (um2)   Record
@@ -122,4 +127,14 @@ on that build.
 69  5130aeb   routed trim  +3.3      0            +25.2            0    8                            13_clock_skew
 70  3c66768   sign-off     +3.3      0            +5.3             0    8     103,515   26,783       13_clock_skew
 71  3c66768   kit ECO      +0.7      0            +5.9             0    8     103,516   26,784       13_clock_skew
+72  4adfe84   glob. route  -14.5     -82                     0          8               26,999       14_wire_rules
+73  4adfe84   det. route                                           0    8                            14_wire_rules
+74  507022c   det. route                                           0    8                            14_wire_rules
+75  507022c   swap ECO     +0.22     0                                  8                            14_wire_rules
+76  507022c   routed trim  +1.87     0            +25.4            0    8                            14_wire_rules
+77  507022c   sign-off     +1.87     0            +5.0             0    8     103,515   26,783       14_wire_rules
+78  507022c   kit ECO      -41.6     -339         +25.5            0    8                            14_wire_rules
+79  41ab6a5   kit ECO      -37.9                  +25.5            0    8                            14_wire_rules
+80  6d5905f   kit ECO      +7.2      0            +25.5            0    8     103,515                14_wire_rules
+81  6d5905f   sign-off     +7.17     0            +5.1             0    8     103,515   26,785       14_wire_rules
 ==  ========  ===========  ========  ===========  =========  ====  ===  ====  ========  ===========  ===================

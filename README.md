@@ -11,92 +11,90 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ![Routed layout](runs/route.png)
 
-The routed layout of the frozen design of run U (stages of commit
-`5130aeb`), drawn by `scripts/layout_image.py` (`make picture`) from its
+The routed layout of the frozen design of run W (stages of commit
+`507022c`), drawn by `scripts/layout_image.py` (`make picture`) from its
 final DEF.
 
-## State of main: release 1.1 design after run U
+## State of main: wire rules over the whole die, runs V to Y
 
-Main holds release 1.1's clock gating (38 register groups and SRAMs on the
-kit ICG, `scan_en` as the test enable; specification, sections 4.1 and 7),
-the two mends of runs S and T (`runs/12_control_and_scan_enable.rst`: a
-CONTROL write with START and END_SCAN takes START alone, and the `shift`
-mode times `scan_en`), and the mend of the frozen layout's `clk` skew in
-run U (`runs/13_clock_skew.rst`):
+The ECO layout of `b5f128a` broke the design rule manual's M6.W.3, which the
+sign-off had never read: its design-rule check runs the flow's KLayout deck
+on 111 of the die's 551 windows, and that deck drops every spacing marker
+that touches a long edge. Main now mends two layout faults and measures the
+rules that the deck misses over the whole die (`runs/14_wire_rules.rst`;
+specification, sections 7 and 11.3):
 
-* Run T's `clk` skew (SS 89.9, TT 85.1, FF 85.0 ps against 80) came from
-  one branch net with its buffer west of the stage SRAM and 8 of its 12
-  loads east of it, which the global router took round the SRAM's end:
-  those loads came 40 to 48 ps later than the tree's estimate. The tree
-  stage now keeps every leaf and branch net of the `clk` register tree on
-  one side of each SRAM (`474dbea`), and the clock nets of the upper levels
-  that still cross one get guides of their own over it (`6781356`;
-  specification, section 7). `scripts/clock_detours.tcl` lists clock nets
-  that the global router took outside their pins' box and fails on run T's
-  global route; `scripts/clock_arrivals.tcl` and `.py` find where a spread
-  comes from. Neither is part of `make signoff`; the figures script is the
-  check.
-* The new layout needed three changes of the ECO stages to finish
-  (specification, section 8): a hold cell on a failing path takes its own
-  SLVT twin in the swap ECO, and a scan flop that captures a path that still
-  fails takes its SLVT twin (`5130aeb`); the kit ECO's trim holds hold cells
-  already on their SLVT twin (`4445245`), and its setup stage keeps 15 ps
-  instead of 5 (`3c66768`).
+* The clock trunk's wires were 64 nm wide on M6 and M7, an even multiple of
+  the minimum width (M6.W.3, M7.W.3). They are now 0.16 um, a width of the
+  kit's table (`4adfe84`).
+* `scripts/wire_gaps.py` (`make wire-gaps`, `make wire-gaps-eco`, both in
+  `make signoff`; tested by `make wire-gaps-test` in `make ci`) measures the
+  widths of M4 to M7 and the gap at every edge of M2 to M9 by the lengths of
+  the two facing edges. On run V's frozen layout it found 3,925 signal wires
+  on M3 21 nm from the supply grid's M3 via pads, whose 34 nm edges are
+  short edges that want 25 nm (M3.S.2). While the router runs, a 7 nm
+  routing obstruction now lies against each such edge (`flow/keepout.tcl`,
+  `507022c`). Runs W, X and Y have none on either design.
 
-**Both configurations of run U end in SIGNOFF PASS, and every own script
-passes, in one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at
-`3c66768`.** That run went on from run U's build, where every stage was up
-to date, not from a clean checkout: it ran both sign-offs, the figures, the
-scan shift and `scan_en` checks, the reset check, the kit ECO's reports and
-the hand-off views, and recorded both sign-offs in `runs/signoff.csv`. Run
-U's stages went on from run T's placement: the tree stage at `474dbea`, the
-second global route at `6781356`, the frozen design's later stages at
-`5130aeb` and the kit-update ECO from its setup stage at `3c66768`, each
-with the same files for its stage as `3c66768`. A clean-checkout run of
-`make signoff` at this commit has not been made. `signoff/pending` is
-empty. The figures below are run U's.
+**The frozen design of run W ends in SIGNOFF PASS (28 checks) in one `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` at `507022c`, which went on from
+run V's global route (run V: synthesis to GDS at `4adfe84` on an empty
+build). The kit-update ECO is run Y's, at `6d5905f`, from its setup stage on
+run W's frozen database: SIGNOFF PASS, 29 checks, with setup +7.17 ps.** No run of this state started
+from a clean checkout, and the hand-off views were not built for run Y.
+`signoff/pending` holds one row of the project's own, a 'tool:' row: the drc
+check's sampled windows and the end gaps that its deck drops, for which
+`scripts/wire_gaps.py` stands in.
 
-| Target | Specification | Frozen, run U | ECO, run U | Source |
+| Target | Specification | Frozen, run W | ECO, run Y | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed | `signoff` |
+| Wire widths and end gaps, whole die | no violation | 0 (run V: 3,925 on M3) | 0 | `scripts/wire_gaps.py` |
 | Power, sustained workload | at most 76.0 mW | 57.28 mW | 57.62 mW | `signoff` power |
-| Setup at SS, hold at FF | met | +3.25 ps, +5.33 ps | +0.74 ps, +5.86 ps | `signoff` slack |
-| `scan_en` in `shift`: setup SS, hold FF | met, every pin timed | +5,465 ps, +28.3 ps, 18,512 endpoints | +5,436 ps, +30.2 ps, 18,512 endpoints | `signoff` slack, `sta.tsv` |
-| Timed endpoints | | 94,970 | 94,970 | `signoff` figures |
-| Insertion delay `clk`, every corner | 350 ps | SS 334.6, TT 271.1, FF 239.4 ps | SS 340.6, TT 276.0, FF 243.7 ps | `scripts/figures.sh` |
-| Skew `clk`, every corner | 80 ps | SS 73.4, TT 60.4, FF 55.2 ps (run T: 89.9, 85.1, 85.0) | SS 75.6, TT 62.2, FF 56.7 ps | `scripts/figures.sh` |
-| Insertion delay, skew `clk_ctl`, SS | 420 ps, 80 ps | 243.3 ps, 19.3 ps | 248.1 ps, 20.0 ps | `scripts/figures.sh` |
-| Hold cells | at most half of 3,845 | **missed**: 3,183, all from the tree stage | none added | tree stage, routed repair |
-| Routing | no violation | 0 router violations, `signoff` routing and drc pass | 543 nets routed again, 0 violations | router, `signoff` |
-| Utilization, SLVT share | 50 to 54%, at most 25% | 52.4%, 2.24% | 52.4%, 2.33% | `scripts/figures.sh` |
+| Setup at SS, hold at FF | met | +1.87 ps, +5.01 ps | +7.17 ps, +5.09 ps | `signoff` slack |
+| `scan_en` in `shift`: setup SS, hold FF | met, every pin timed | +5,464 ps, +29.4 ps, 18,512 endpoints | setup +5,435 ps at SS in `shift`; `make scan-enable` was run on the frozen layout only | `signoff` slack, `scripts/check_scan_enable.tcl` |
+| Insertion delay `clk`, every corner | 350 ps | SS 335.9, TT 272.4, FF 240.6 ps | SS 342.0, TT 277.3, FF 245.0 ps | `scripts/figures.sh` |
+| Skew `clk`, every corner | 80 ps | SS 75.5, TT 62.2, FF 56.7 ps | SS 77.7, TT 63.9, FF 58.2 ps | `scripts/figures.sh` |
+| Insertion delay, skew `clk_ctl`, SS | 420 ps, 80 ps | 245.5 ps, 19.9 ps | 250.5 ps, 20.6 ps | `scripts/figures.sh` |
+| Hold cells | at most half of 3,845 | **missed**: 3,184, all from the tree stage | none added; one on the mended input path became a `BUFx4` | tree stage, kit ECO |
+| Routing | no violation | 0 router violations, `signoff` routing and drc pass | 430 nets routed again, 0 violations | router, `signoff` |
+| Utilization, SLVT share | 50 to 54%, at most 25% | 52.37%, 2.24% | 52.37%, 2.34% | `scripts/figures.sh` |
 | Scan chains, reset check | 16 chains shift, no unknown output | pass, pass | 16 chains pass; the reset check is of the RTL, shared | own scripts |
-| Hand-off views | build and read back | 11 of 11 | 12 of 12 | `make handoff` |
+| Hand-off views | build and read back | 11 of 11 | not built for run Y | `make handoff` |
 
-Open (each in `runs/13_clock_skew.rst` or `runs/12_control_and_scan_enable.rst`):
+Open (each in `runs/14_wire_rules.rst` or `runs/13_clock_skew.rst`):
 
-* Hold cells are not halved: 3,183 against release 1.0's 3,845. The target
-  (at most half) stays missed, as in runs R and T.
+* The kit ECO closes on a narrow footing: its setup stage now holds 37,435
+  cells on nets of more than 32 loads, and the ECO's `clk` skew is 77.7 ps
+  at SS against 80 and its insertion delay 342.0 ps against 350.
+* Hold cells are not halved: 3,184 against release 1.0's 3,845 (run U: 3,183), as in runs
+  R, T and U.
 * Nothing of release 1.1 is released: `signoff run --release` was not run,
-  and no `make signoff` from a clean checkout was made at `3c66768`.
-* The margins are thin: setup +3.25 ps (frozen) and +0.74 ps (ECO) at
-  sign-off, `clk` skew 73.4 ps (frozen) and 75.6 ps (ECO) at SS against 80. The tree's estimate still does not see routes; only the
-  SRAM crossings are now guarded.
-* The routed repair found nothing to mend on run U (0 cells, 0 nets) and
-  stays a stage of the flow; no ECO script or patch is specific to run T's
-  layout, so none was set aside.
+  and no `make signoff` from a clean checkout was made at a commit of this
+  state; run V started from an empty build but stopped after its frozen
+  figures, when the M3 gaps were found.
+* The margins are thin: frozen setup +1.87 ps (the same input path through
+  `m_axi_wready`'s fan-out tree that the kit ECO had to mend) and `clk` skew
+  75.5 ps at SS against 80.
+* `scripts/wire_gaps.py` measures M2 to M9 only. M1 is the cells' own layer,
+  whose markers the sign-off sets aside as the kit's, and neither it nor the
+  deck checks M6.AUX.4 (the edge of a wide M6 or M7 shape on a track's
+  edge), which the trunk's 0.16 um wires and the grid's straps do not meet.
+  Rule S.3 of M4 to M7 (ends on adjacent tracks) is measured and listed
+  apart; runs W and Y have none.
 * The swap ECO's routed trim, unlike the kit ECO's, does not hold hold cells
-  already on their SLVT twin; run U did not need it, and a later layout may.
-* The don't-use list stays (specification, section 8): with the small
-  drives and RVT cells, trial L needed a new outline and missed setup by
-  80.8 ps at global route.
-* The dirty filter arrays' halos reach 0.68 um (north) and 0.17 um (east)
-  outside the core on the present outline.
+  already on their SLVT twin; runs U and W did not need it.
+* The don't-use list stays (specification, section 8), and the dirty filter
+  arrays' halos reach 0.68 um (north) and 0.17 um (east) outside the core.
+* The SRAM-crossing test is written twice, in `flow/cts.tcl` and
+  `flow/global_route.tcl`, and the tree stage's idle-buffer loop twice in
+  `flow/cts.tcl`: merging them changes those stages' inputs.
 
-Earlier runs of release 1.1: run I (`1ec833b`) put 180 `clk` registers
-behind the control gate, a fault that the tree stage now stops on; run R
-(`616ceb4`) built a valid gated design with `clk` skew 80.2 ps at SS
-(`runs/11_gated_closure.rst`); run T (`07f222f`) passed both sign-offs but
-missed `clk` skew at every corner (`runs/12_control_and_scan_enable.rst`).
+Earlier runs of release 1.1: run U (`3c66768`, `runs/13_clock_skew.rst`)
+signed both designs off with the trunk at 64 nm, which broke M6.W.3 and
+M7.W.3; run T (`07f222f`) missed `clk` skew; run R (`616ceb4`,
+`runs/11_gated_closure.rst`) missed it by 0.2 ps; run I (`1ec833b`) put 180
+`clk` registers behind the control gate.
 
 ## Release 1.0: signed off
 
@@ -198,20 +196,22 @@ through global placement with `flow/ci_check.tcl`,
 `scripts/check_floorplan.tcl` and `scripts/check_scan_enable.tcl` (every
 scan flop's SE and every gate's test enable timed from `scan_en` in the
 `shift` mode), `signoff run --early` on the global
-placement, and the kit-update views' test (`make kit-test`). `.ci/run` with
-HOME unset passed at commit `3c66768` on a fresh worktree, in 28 minutes
-beside run U's sign-off; later commits change only documents and run
-records.
+placement, the kit-update views' test (`make kit-test`) and the tests of
+the whole-die wire check (`make wire-gaps-test`). `.ci/run` with HOME unset
+passed at commit `41ab6a5` on a fresh worktree, in 29 minutes beside run
+X's kit ECO; later commits change the kit ECO's setup stage, which `make ci`
+does not run, the tests' helper, `signoff/pending` and documents.
 
 `make signoff THREADS=8` rebuilds everything from a clean checkout (run G:
 about two hours to GDS, the routed repair stage included, and three hours
 in all, beside other runs), then runs side by side
 the frozen design's sign-off with `make scan-shift`, `make reset-check`,
 `make figures` and `make scan-enable` (the same scan-enable check on the
-final layout at SS and FF), and the kit-update ECO (`make kit-eco`), then the ECO's
+final layout at SS and FF) and `make wire-gaps`, and the kit-update ECO
+(`make kit-eco`), then the ECO's
 sign-off of `signoff/dedup_engine_eco.toml`, its scan shift, its figures on
 the updated views, its reports and the hand-off views of both databases
-(`make handoff`). `SIGNOFF_FLAGS=--record` records both sign-offs in
+(`make handoff`) and `make wire-gaps-eco`. `SIGNOFF_FLAGS=--record` records both sign-offs in
 `runs/signoff.csv`. `make record` records the frozen sign-off alone, and
 `make picture` draws `runs/route.png` from the final DEF.
 
