@@ -34,7 +34,14 @@ specification, sections 7 and 11.3):
   on M3 21 nm from the supply grid's M3 via pads, whose 34 nm edges are
   short edges that want 25 nm (M3.S.2). While the router runs, a 7 nm
   routing obstruction now lies against each such edge (`flow/keepout.tcl`,
-  `507022c`). Runs W, X and Y have none on either design.
+  `507022c`). Run W's frozen and ECO layouts and run Y's ECO layout have
+  none.
+* The new routes moved the kit ECO's worst path, an input through a
+  placement-built fan-out tree of 51 and 75 loads, and its setup stage
+  missed by 41.6 ps (run W) and 37.9 ps (run X): it resized cells on those
+  nets, which then lost their wires and were timed on short placement
+  estimates. Every cell on a net of more than 32 loads, but registers, now
+  keeps its size in that stage (`6d5905f`; specification, section 10).
 
 **The frozen design of run W ends in SIGNOFF PASS (28 checks) in one `make
 signoff THREADS=12 SIGNOFF_FLAGS=--record` at `507022c`, which went on from
